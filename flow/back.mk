@@ -60,13 +60,25 @@ route: $(BACK_BUILD)/route/cwm.odb
 # ----------------------------------------------------------------------------
 # Repair on the routed database
 # ----------------------------------------------------------------------------
-$(BACK_BUILD)/eco/inputs.md5: $(BACK_BUILD)/route/cwm.odb flow/eco_clock.tcl flow/eco_shift.tcl flow/eco.tcl flow/corners.tcl $(SDC) FORCE
+# Three steps, each with its own database: clock slew, shift-mode hold, and
+# the func-mode repair with the detailed route.
+$(BACK_BUILD)/eco/clock.md5: $(BACK_BUILD)/route/cwm.odb flow/eco_clock.tcl flow/corners.tcl $(SDC) FORCE
+	$(call stamp,Kit|Placement and routing layers)
+
+$(BACK_BUILD)/eco/clock.odb: $(BACK_BUILD)/eco/clock.md5 | $(BACK_KIT)
+	$(call openroad,flow/eco_clock.tcl,$(BACK_BUILD)/eco/eco_clock.log)
+	@cat $(BACK_BUILD)/eco/reports/clock_slew.txt
+
+$(BACK_BUILD)/eco/shift.md5: $(BACK_BUILD)/eco/clock.odb flow/eco_shift.tcl flow/corners.tcl $(SDC) FORCE
+	$(call stamp,Kit|Placement and routing layers)
+
+$(BACK_BUILD)/eco/shift.odb: $(BACK_BUILD)/eco/shift.md5 | $(BACK_KIT)
+	$(call openroad,flow/eco_shift.tcl,$(BACK_BUILD)/eco/eco_shift.log)
+
+$(BACK_BUILD)/eco/inputs.md5: $(BACK_BUILD)/eco/shift.odb flow/eco.tcl flow/corners.tcl $(SDC) FORCE
 	$(call stamp,Kit|Placement and routing layers)
 
 $(BACK_BUILD)/eco/cwm.odb: $(BACK_BUILD)/eco/inputs.md5 | $(BACK_KIT)
-	$(call openroad,flow/eco_clock.tcl,$(BACK_BUILD)/eco/eco_clock.log)
-	@cat $(BACK_BUILD)/eco/reports/clock_slew.txt
-	$(call openroad,flow/eco_shift.tcl,$(BACK_BUILD)/eco/eco_shift.log)
 	$(call openroad,flow/eco.tcl,$(BACK_BUILD)/eco/eco.log)
 	@cat $(BACK_BUILD)/eco/reports/eco.txt $(BACK_BUILD)/eco/reports/setup.txt $(BACK_BUILD)/eco/reports/hold.txt
 

@@ -80,9 +80,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# A net whose pins were added or resized loses its wires and is routed
-# again, as is every new net. Buffers are never removed here, so no net is
-# joined to another.
+# The nets whose pins were added, resized or moved are counted for the
+# report, and global routing routes them again.
 set rerouted [dict create]
 foreach inst $touched {
     foreach iterm [$inst getITerms] {
@@ -92,28 +91,38 @@ foreach inst $touched {
         }
     }
 }
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        dict set rerouted [$net getName] $net
-    }
-}
 foreach {name net} $rerouted {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts [format "eco: %d cells new or resized, %d nets routed again" [llength $touched] [dict size $rerouted]]
+puts [format "eco: %d cells new or resized, %d nets with new or changed pins" [llength $touched] [dict size $rerouted]]
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion.rpt
+
+# Then every signal net loses its detailed wires and keeps its global
+# route, and the detailed router routes the whole block again. On a
+# database read back from disk this router takes up no existing wires: in
+# run eco-1, on the repaired database of route-3, it routed every net once
+# more over the old wires, and its first pass counted 1,169,632 violations
+# at 30% of the die before the run was stopped. The wires go only after
+# global routing: in eco-2, with every net's wires gone before it, the
+# incremental global route took every net as changed, legalized all cells
+# again and stopped on congestion (GRT-0232).
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 global_connect
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The router also takes up every marker that routing left.
+# Five passes (0 to 4), as in the routing stage.
 detailed_route \
     -output_drc $out_dir/reports/drc.rpt \
-    -drc_report_iter_step 5 \
+    -drc_report_iter_step 2 \
+    -droute_end_iter 4 \
     -verbose 1
 
 set markers 0
@@ -136,7 +145,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 
 set report [open $out_dir/reports/eco.txt w]
 puts $report [format "%-24s %8d" cells_touched [llength $touched]]
-puts $report [format "%-24s %8d" nets_rerouted [dict size $rerouted]]
+puts $report [format "%-24s %8d" nets_changed [dict size $rerouted]]
 puts $report [format "%-24s %8d" drc_markers $markers]
 close $report
 

@@ -14,34 +14,46 @@ file mkdir $out_dir/reports
 read_db $back_build/route/$design.odb
 set_placement_padding -global -left $cell_padding -right $cell_padding
 set ::clock_tree_built 1
-load_corners constraints/cwm_func.sdc typical
+load_corners constraints/cwm_func.sdc {slow fast typical}
 set_propagated_clock [all_clocks]
+# Timing reads extracted parasitics only from SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/clock_before.spef
+foreach corner {slow fast typical} {
+    read_spef -corner $corner $out_dir/clock_before.spef
+}
 
 # ----------------------------------------------------------------------------
 # Clock pins over the limit
 # ----------------------------------------------------------------------------
 # Sign-off holds every register clock pin to 60 ps at the typical corner on
-# ASAP7. A few sparse leaf nets of clk_d2 and clk_d4 span 100 um and more,
-# and their far pins reach 95 to 126 ps. Those pins get a buffer of their
-# own for each 30 um cluster, and the repair aims at 55 ps.
-set slew_target 55.0
+# ASAP7, and every pin of the tree to the SDC's 150 ps at each corner. On
+# the routed layout of route-3 the far clock pins of sparse leaves reach
+# 67 ps, and the inputs of leaf buffers on long level-4 nets up to 196 ps
+# (fast corner). The slew is read as the worst of the three corners. Each
+# 30 um cluster of pins over the target gets a buffer of its own: clock
+# pins aim at 55 ps, the other pins of the tree at 140 ps.
+set sink_target 55.0
+set tree_target 140.0
 set cluster_span 30.0
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set slow_pins [dict create]
+set tree_nets [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^(DFF|SDF|ICG)} [$master getName]] && ![$master isBlock]} continue
+    set sink [expr {[regexp {^(DFF|SDF|ICG)} [$master getName]] || [$master isBlock]}]
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] ni {CLK clk}} continue
+        if {![$iterm isInputSignal]} continue
         set net [$iterm getNet]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {$sink && [[$iterm getMTerm] getName] ni {CLK clk}} continue
         set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
         if {![llength $pin]} continue
         set slew [get_property $pin slew_max]
-        if {$slew > $slew_target} {
+        set target [expr {$sink ? $sink_target : $tree_target}]
+        if {$slew > $target} {
             lassign [$inst getLocation] x y
             dict lappend slow_pins [$net getName] [list $x $y [get_full_name $pin] $slew]
         }
