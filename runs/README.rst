@@ -159,3 +159,36 @@ record of each run that decided something stands beside this file.
      - 0 at global route
      - 1,131 after pass 4
      - 
+   * - eco-1
+     - ad7b0b0
+     - 45
+     - repair on route-3, stopped in pass 0 of the detailed route
+     - 80,291 instances at detailed route
+     - +16.9 on extracted parasitics before repair
+     - 0.0
+     - -0.8 at FF before repair
+     - 
+     - 1,169,632 at 30% of pass 0
+     - 
+   * - eco-2
+     - 82c91e3 (earlier eco.tcl)
+     - 45
+     - repair on route-3, stopped in global route (GRT-0232)
+     - 
+     - 
+     - 
+     - 
+     - congestion
+     - 
+     - 
+   * - signoff-1
+     - ad7b0b0
+     - 45
+     - route-3 to GDS without repair, whole sign-off run
+     - 79,152
+     - -2.6 (output), sign-off
+     - -2.6
+     - -11.3 func, -31.5 shift at FF, sign-off
+     - 
+     - routing 1,119, DRC 81 (sampled), LVS 49 shorts
+     - 11,303

@@ -1,0 +1,62 @@
+..
+   ============================================================================
+   eco.rst : runs of the repair stage on the routed database of route-3
+   ============================================================================
+
+==========================================================
+Repair stage on the routed database of route-3 (eco-1 to 3)
+==========================================================
+
+The repair stage (``make eco``) works on the routed database of route-3
+in three steps: eco_clock.tcl (a buffer for each cluster of slow clock
+pins), eco_shift.tcl (hold repair on scan_clk) and eco.tcl (func-mode
+repair on extracted parasitics, then routing).
+
+eco-1 (commit ad7b0b0)
+======================
+
+- eco_clock.tcl found no clock pin over 55 ps and added nothing (145 s).
+  The step timed without the extracted parasitics: extract_parasitics
+  alone does not feed timing, which reads them only from a SPEF. signoff-1
+  found 13 clock pins at 67.0 ps at TT on the same layout.
+- eco_shift.tcl: shift hold -31.5 ps before, +10.0 ps after, with 834 hold
+  buffers (372 s).
+- eco.tcl, on extracted parasitics: setup WNS +16.9 / +27.1 / +31.3 ps
+  (clk_core / clk_d2 / clk_d4) at SS and hold -0.8 / -3.8 / +9.6 ps at FF
+  before repair; repair_design with scan_en free found 158 slew and 11
+  fanout violations (251 buffers, 35 resized), the second pass 4; no setup
+  endpoint; 54 hold buffers. 340 cells were new or resized and 2,185 nets
+  lost their wires.
+- The detailed router then routed every net once more over the wires that
+  were kept: its track assignment covered as many wires as a routing from
+  scratch, it reached 37.7 GB, and pass 0 counted 1,169,632 violations at
+  30% of the die. The run was stopped after 24 minutes. A trial of the same
+  router on the unchanged routed database of route-3 began pass 0 in the
+  same way (16.7 GB at 10% of pass 0), and so did one on the repaired
+  database of eco-1, written just before its detailed route, with every
+  kept wire marked FIXED (30.4 GB at 20%); both were stopped.
+
+eco-2 (flow of 82c91e3 with an earlier eco.tcl)
+===============================================
+
+eco_clock.tcl now reads the SPEF at the slow, fast and typical corners and
+buffers clock pins over 55 ps and other pins of the tree over 140 ps. It
+added 16 buffers on 10 nets (worst before: 195.7 ps at a leaf-buffer input
+of clknet_4_13__leaf_core_clock_regs, 69.2 ps at the clk_d2 leaf of
+counters[47]_reg). eco_shift.tcl took 322 s. eco.tcl then removed every
+net's wires before the incremental global route; that global route took
+every net as changed, legalized all 78,593 cells again and stopped with
+GRT-0232 (congestion too high).
+
+eco-3 (commit 82c91e3)
+======================
+
+The wires now go after the incremental global route, and the detailed
+router routes the whole block again from the repaired global route for
+five passes (0 to 4), as the routing stage does. repair_design found 156
+slew and 11 fanout violations (250 buffers), the setup repair 2 endpoints
+(-18.2 ps at scan_out[14], mended by 6 resized cells), the hold repair 306
+endpoints (-29.0 ps, 558 buffers, one endpoint left within the 10 ps
+margin: the clk_d4 reset synchronizer's scan input, the multi-corner
+artifact of the flow). 848 cells were new or resized. The run was in its
+detailed route when this record was written.

@@ -10,81 +10,86 @@ ten SRAM macros. The specification is doc/plan.rst, the ports and unit
 interfaces are in doc/interface.rst, and the review findings are in
 doc/design_review.rst. The RTL is frozen at commit ae42721.
 
-![Placement at global route, run route-2](runs/route-2-global.png)
+![Layout of route-3 with fill, run signoff-1](runs/cwm_layout.png)
 
-The design is not signed off. No whole `signoff run` has been made yet:
-the second detailed route (route-2) did not converge in time and left no
-database, and the third (route-3, on placement place-6) saved a routed
-database with 1,131 markers that has not yet been repaired or signed off.
-There is no GDS or sign-off verdict.
+The design is not signed off. The first whole `signoff run` (signoff-1,
+both modes, both corners) ran on the routed database of route-3 taken to
+GDS without the repair stage, and ended SIGNOFF FAIL: 21 checks pass, and
+routing, lvs, drc, ir, slack, clocks, electrical and rebuilt fail
+(runs/signoff-1.rst). Each miss stands in signoff/pending or tb/pending
+with its figure.
 
 ## Targets and results
 
-Layout figures come from runs place-5, cts-2 and route-2 (flow of commit
-2dc899c, RTL of ae42721; place-6 from 3ed54b0), timed with placement parasitics after the clock
-trees and with global-route parasitics in route-2. The bench, coverage and
-mutant figures come from the sign-off command on commit 4287d7a with the
-bench of the next commit. The simulations of the own checks come from
-commit a616472 on the clock-tree netlist of cts-1.
+Layout and sign-off figures come from run signoff-1 (commit ad7b0b0, RTL of
+ae42721): the routed database of route-3 (flow of 1cfdd4e on place-6),
+fill, GDS and views without the repair stage, timed by `signoff run` on
+parasitics extracted from the final layout, one corner at a time. Clock
+figures come from the own clock check on the same final views. The bench,
+coverage and mutant figures are signoff-1's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz | setup WNS at SS +5.2 ps (clk_core), +6.8 (clk_d2), +13.2 (clk_d4) at global route | route-2 |
-| hold | met at FF in both modes | +9.8 ps at FF (clk_core) at global route; one clk_d4 port path at -24.8 ps, a multi-corner artifact of the flow (runs/cts-2.rst); shift +10.0 ps | route-2, cts-2 |
-| insertion delay | 350 ps clk_core, 420 ps divided | 398.6 / 446.9 / 391.1 ps max at SS (miss) | cts-2, check-clocks |
-| skew | 80 ps in each domain and at crossings | 62.5 / 72.0 / 37.7 ps; crossings 82.8 ps worst, clk_d2 to clk_core at SS (miss) | cts-2, check-clocks |
-| clock slew | SDC limit 150 ps; 60 ps at clock pins at TT (sign-off) | network 132.0 ps at SS, 142.7 ps at FF; clock pins 126.0 ps at TT on 22 pins (miss, repaired by the routed-database stage, not yet run on a routed layout) | cts-2, check-clocks |
-| mapper throughput | 1,000 cells per 1,000 busy cycles | 1,000 | bench, test=workload |
-| stuffing at full cell load | reported | 0.506 of payload bytes | bench, test=workload |
-| bench | every run passes | 12 of 12 | bench |
-| coverage | 90% of lines and branches | 99.25% of lines, 98.37% of branches | coverage |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | mutants |
-| crossings | every crossing listed | pass (three resets through synchronizers) | signoff crossings on cts-1 |
-| cells | about 50,000 | 60,377 after synthesis; 74,311 after the clock trees (2,639 func and 613 shift hold buffers); 75,838 at global route | cts-2, route-2 |
+| clock | 1.0 GHz | setup WNS -2.6 ps at SS (one output, scan_out[14]); every register-to-register path met | signoff-1 |
+| hold | met at FF in both modes | func -11.3 ps at FF (50 endpoints), shift -31.5 ps at FF (82) (miss) | signoff-1 |
+| insertion delay | 350 ps clk_core, 420 ps divided | 416.3 / 427.3 / 366.2 ps max at SS (miss for clk_core and clk_d2) | signoff-1, check-clocks |
+| skew | 80 ps in each domain and at crossings | clk_core 96.6 ps at SS (miss), clk_d2 61.4, clk_d4 33.7; crossings 79.3 ps worst (clk_d4 to clk_core at FF) | signoff-1, check-clocks |
+| clock slew | SDC limit 150 ps; 60 ps at clock pins at TT (sign-off) | tree 177.7 ps at SS, 195.7 at FF (miss); 13 clock pins at 67.0 ps at TT (miss) | signoff-1 |
+| electrical | Liberty and SDC limits | 1,495 pins over 150 ps at SS, up to 3.17 ns on shared clock-gate enable nets (miss) | signoff-1 |
+| mapper throughput | 1,000 cells per 1,000 busy cycles | 1,000 | signoff-1, bench |
+| stuffing at full cell load | reported | 0.506 of payload bytes | signoff-1, bench |
+| bench | every run passes | 16 of 16 items | signoff-1 |
+| coverage | 90% of lines and branches | pass (3 of 3 items) | signoff-1 |
+| mutants | 26 of 30, and 14 of 20 in control logic | pass (2 of 2 items) | signoff-1 |
+| gate-level bench | synthesised and final netlist | pass (24 of 24 items) | signoff-1 |
+| equivalence | final netlist equal to the synthesised one and the RTL | pass (equiv 6 of 6, rtl 6 of 6) | signoff-1 |
+| crossings | every crossing listed | pass (5 of 5 items) | signoff-1 |
+| cells | about 50,000 | 60,377 after synthesis (size check passes at 1.5 times the plan); 79,152 routed | signoff-1, route-3 |
 | SLVT share | at most 32% of cells | 5.6% | cts-1, check-cells |
-| starting utilization | 52% | 52.00% (56.8% after the clock trees) | place-5 floorplan |
-| outline | 4:1, long side east-west | die 474.93 x 122.04 um | place-5 floorplan |
-| routing | no overflow, no violation | global route 0 overflow; detailed route 1,695 violations after pass 9, stopped | route-2 |
-| static IR drop | 3% per rail | not run | open |
+| starting utilization | 52% | 52.00% (57% routed, with fill left out) | place-6 floorplan, signoff-1 |
+| outline | 4:1, long side east-west | die 474.93 x 122.04 um | floorplan |
+| routing | no overflow, no violation | global route 0 overflow; 1,119 rule markers and 332 shorts, 0 opens, all but one in one 16 x 13 um spot below the map 0/1 channel (miss) | route-3, signoff-1 |
+| DRC and LVS | clean | DRC 81 markers in the sampled windows, LVS 49 shorted groups, all in that spot (miss) | signoff-1 |
+| static IR drop | 3% per rail | VDD 4.06% at the code-table macro (miss) | signoff-1 |
+| power | reported | 75.3 mW on the simulated workload | signoff-1 |
 | divider phase (R9) | both divided clocks in phase within two core cycles of sync | both rise on core edge 2, in phase and with the phase moved by 1 to 3 edges | sync-sim, RTL and netlist |
-| scan shift | every chain shifts | 16 chains, 13,890 flops, lengths and polarity as traced | scan-sim on the cts-1 netlist |
+| scan shift | every chain shifts | 16 chains, 13,890 flops, lengths and polarity as traced, on the final netlist | signoff-1, scan-sim |
 | control outputs after reset | none unknown | none unknown, RTL and netlist | xcheck-sim |
 
 ## Closed and open
 
 Closed: the specification, the reference model with its tests, the RTL of
 every unit (frozen), the self-checking testbench with every mutant caught,
-the func and shift constraints, the flow through clock trees and global
-route with setup and hold met in both modes (one artifact aside), zero
-global-route overflow, the three own simulations, the own clock, cell and
-crossing checks, and the hand-off view scripts.
+the func and shift constraints, the flow from RTL to GDS with the hand-off
+views, the first whole sign-off run (signoff-1) with its passing checks
+listed above, zero global-route overflow, the three own simulations, and
+the own clock, cell and crossing checks.
 
 Open:
 
-- Detailed routing, GDS and the whole sign-off run (both modes, both
-  corners) have not completed, so the design is not signed off. Spreading
-  the placement (place-5) removed the crowded band under the maps that
-  stopped route-1, but route-2 converged no faster after its third pass,
-  because 1,899 of its 2,059 markers after pass 5 lay in one 12 by 8 um
-  spot at the mouth of the pin channel between maps 0 and 1, where
-  placement repair had put the buffers of the maps' write data and
-  address (runs/route-2.rst). place-6 keeps the channel mouths free of
-  cells and brings the peak pin density from 28.8 to 23.9 per um2
-  (runs/place-6.rst). Its routing (route-3) saved a database after five
-  detailed-route passes with 1,131 markers, half of route-2's at that
-  pass, but 1,101 of them are still below the map 0/1 channel
-  (runs/route-3.rst). The repair stage, which routes on from that
-  database, the final views and sign-off have not been run on it.
-- The routed-database repair stage (flow/eco_clock.tcl, eco_shift.tcl,
-  eco.tcl) has run only in parts, on the clock-tree database with placement
-  parasitics; it has not run on a routed layout.
-- Insertion delay is over the cap for clk_core and clk_d2, and the clk_d2
-  to clk_core crossing skew is 2.8 ps over, at SS (tb/pending). The tree
-  needs a faster trunk.
+- signoff-1 took the routed database to GDS without the repair stage, so
+  its hold, slew and clock-pin misses are those of the router's output.
+  The repair stage (flow/eco_clock.tcl, eco_shift.tcl, eco.tcl) has not
+  yet completed on a routed layout. Its first run (eco-1) showed that the
+  detailed router, on a database read back from disk, routes every net
+  again over the existing wires; its second (eco-2) stopped in global
+  route. The stage now keeps the repaired global route and routes the
+  block again in full (runs/eco.rst).
+- Routing, DRC and LVS fail in one 16 x 13 um spot below the pin channel
+  between maps 0 and 1, where the maps' read data leave the channel among
+  placement repair buffers. place-6 halved it (runs/place-6.rst,
+  runs/route-3.rst); clearing it needs a wider channel mouth or the
+  maps' pins facing away from each other, a floorplan change.
+- clk_core insertion (416.3 ps at SS) and skew (96.6 ps), clk_d2 insertion
+  (427.3 ps) and the tree slew (177.7 to 195.7 ps at the inputs of leaf
+  buffers on long level-4 nets) are over their limits (tb/pending). The
+  tree needs a faster trunk and shorter level-4 nets.
+- Static IR drop on VDD is 4.06% at the code-table macro on the north
+  edge, over 3%: the grid or its feed points need more metal there.
 - The clock-gate copies made with the trees share the enable and
-  scan-enable nets of the gate they copy; up to 2,200 pins were over the
-  slew limit after the tree stage. The routed-database stage repairs them
-  (two repair_design passes left none on the cts-2 database).
+  scan-enable nets of the gate they copy (up to 3.17 ns of slew in
+  signoff-1); the repair stage's two repair_design passes with scan_en
+  free are meant to mend them.
 - The cell count is 21% above the planned 50,000 already after synthesis
   at the smallest encoder width.
 - The frame buffer is built with an abstract whose signal pins are on M5
@@ -98,7 +103,10 @@ Open:
   unknown from the channel enable until the first symbol, because they have
   no reset; no output was seen to be affected.
 - The Liberty models time only the ports on clk_core, because
-  write_timing_model puts no arcs on ports timed against the divided clocks.
+  write_timing_model puts no arcs on ports timed against the divided clocks
+  (244 ports without an arc in signoff-1).
+- Sign-off's DRC ran the deck on 125 of the die's 624 windows, as the
+  command samples them; the other windows were not checked.
 
 ## Tools
 
