@@ -16,7 +16,7 @@ The design is not signed off. The first whole `signoff run` (signoff-1,
 both modes, both corners) ran on the routed database of route-3 taken to
 GDS without the repair stage, and ended SIGNOFF FAIL: 21 checks pass, and
 routing, lvs, drc, ir, slack, clocks, electrical and rebuilt fail
-(runs/signoff-1.rst). Each miss stands in signoff/pending or tb/pending
+(runs/signoff-1.rst). Each miss stands in tb/pending
 with its figure.
 
 ## Targets and results
