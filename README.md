@@ -123,8 +123,8 @@ The test command is
 and `make ci` runs it with the model tests, the four-state and divider
 simulations on the RTL, the flow through placement, the early sign-off run
 on the placed database and the floorplan checks, as the landing checks do.
-On a clean clone with an empty HOME the landing checks passed in 32 minutes
-at commit 3770066. `make signoff` builds every stage to GDS under
+On a clean clone with an empty HOME the landing checks passed in 26 minutes
+at commit bd4add6. `make signoff` builds every stage to GDS under
 build/cwm/ (after routing, a repair stage works on the routed database;
 `FINAL_FROM=route` leaves it out), writes the hand-off views (`make views`), runs the own checks
 (check-clocks, check-cells, crossings, scan-sim, xcheck-sim, sync-sim) and
