@@ -12,7 +12,7 @@ BACK_KIT     := $(foreach corner,$(BACK_CORNERS),$(foreach group,AO_%VT_$(corner
                   $(foreach vt,L R SL,$(BACK_BUILD)/kit/asap7sc7p5t_$(subst %,$(vt),$(group)).lib)))
 BACK_GDS     := $(foreach vt,L R SL,$(BACK_BUILD)/kit/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route eco final check-clocks check-clocks-bad
+.PHONY: cts route eco vt final check-clocks check-clocks-bad
 
 # ----------------------------------------------------------------------------
 # Kit copies
@@ -84,12 +84,28 @@ $(BACK_BUILD)/eco/cwm.odb: $(BACK_BUILD)/eco/inputs.md5 | $(BACK_KIT)
 
 eco: $(BACK_BUILD)/eco/cwm.odb
 
+# Flavour swaps on the routed database of route-3 (FINAL_FROM=vt): no cell
+# moves and no wire changes. Shift-mode hold first, then func mode.
+$(BACK_BUILD)/vt/inputs.md5: $(BACK_BUILD)/route/cwm.odb flow/eco_vt.tcl flow/corners.tcl $(SDC) FORCE
+	$(call stamp,Kit|Placement and routing layers)
+
+$(BACK_BUILD)/vt/cwm.odb: $(BACK_BUILD)/vt/inputs.md5 | $(BACK_KIT)
+	@echo "openroad flow/eco_vt.tcl, shift"; \
+	VT_MODE=shift $(OPENROAD) flow/eco_vt.tcl > $(BACK_BUILD)/vt/shift.log 2>&1 || { tail -30 $(BACK_BUILD)/vt/shift.log; exit 1; }
+	@echo "openroad flow/eco_vt.tcl, func"; \
+	VT_MODE=func $(OPENROAD) flow/eco_vt.tcl > $(BACK_BUILD)/vt/func.log 2>&1 || { tail -30 $(BACK_BUILD)/vt/func.log; exit 1; }
+	@cat $(BACK_BUILD)/vt/reports/shift.txt $(BACK_BUILD)/vt/reports/func.txt
+
+vt: $(BACK_BUILD)/vt/cwm.odb
+
 # ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
-# FINAL_FROM=route takes the routed database to the final views without the
-# repair stage.
-FINAL_FROM ?= eco
+# The final views start from the routed database of route-3 (FINAL_FROM =
+# route). FINAL_FROM=vt takes it with the flavour swaps of eco_vt.tcl, and
+# FINAL_FROM=eco with the repair stage, which in eco-3 left 1,733 nets open
+# and setup 35 ps worse (runs/eco.rst).
+FINAL_FROM ?= route
 export FINAL_FROM
 
 $(BACK_BUILD)/final/inputs.md5: $(BACK_BUILD)/$(FINAL_FROM)/cwm.odb flow/final.tcl flow/gds.py FORCE

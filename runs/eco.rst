@@ -58,5 +58,23 @@ slew and 11 fanout violations (250 buffers), the setup repair 2 endpoints
 (-18.2 ps at scan_out[14], mended by 6 resized cells), the hold repair 306
 endpoints (-29.0 ps, 558 buffers, one endpoint left within the 10 ps
 margin: the clk_d4 reset synchronizer's scan input, the multi-corner
-artifact of the flow). 848 cells were new or resized. The run was in its
-detailed route when this record was written.
+artifact of the flow). 848 cells were new or resized. The stage took
+6,234 s; the detailed route counted 28,738 / 6,860 / 6,108 / 2,533 / 2,177
+violations after passes 0 to 4 (route-3: 26,625 / 6,042 / 4,838 / 1,545 /
+1,131).
+
+On the extracted parasitics of the new wires, setup WNS at SS was -53.1
+ps (38 endpoints) for clk_core, -22.8 for clk_d2 and -17.7 for clk_d4,
+where it had been -18.2 / +74.2 / +78.9 ps before the repair on route-3's
+wires; hold WNS at FF was -4.5 / +4.5 / +11.7 ps. 1,245 pins were still
+over the slew limit, 1,116 of them scan-enable pins of clock-gate copies
+(up to 1.22 ns): the buffers that repair_design put on those nets were
+sized on nets without parasitics (EST-0027: wire-load models), and their
+routed wires are longer.
+
+A sign-off run on the final views of eco-3 (signoff-2) was stopped after
+its first checks: lvs and parasitics found 1,733 of 80,270 nets open,
+among them the new clock-slew and hold buffers' nets, so this detailed
+route left nets unconnected that its own marker count does not show.
+The repair stage as it stands makes the layout worse than route-3 and is
+not used for the final views (FINAL_FROM).

@@ -125,8 +125,8 @@ simulations on the RTL, the flow through placement, the early sign-off run
 on the placed database and the floorplan checks, as the landing checks do.
 On a clean clone with an empty HOME the landing checks passed in 26 minutes
 at commit bd4add6. `make signoff` builds every stage to GDS under
-build/cwm/ (after routing, a repair stage works on the routed database;
-`FINAL_FROM=route` leaves it out), writes the hand-off views (`make views`), runs the own checks
+build/cwm/ from the routed database (`FINAL_FROM=vt` adds flavour swaps on
+it, `FINAL_FROM=eco` the repair stage that reroutes), writes the hand-off views (`make views`), runs the own checks
 (check-clocks, check-cells, crossings, scan-sim, xcheck-sim, sync-sim) and
 then the whole `signoff run`. An own check that fails passes `make signoff`
 only while tb/pending lists it. `SIGNOFF_FLAGS=--record` renews
