@@ -192,3 +192,25 @@ record of each run that decided something stands beside this file.
      - 
      - routing 1,119, DRC 81 (sampled), LVS 49 shorts
      - 11,303
+   * - eco-3
+     - 82c91e3
+     - 45
+     - repair on route-3, full detailed route of five passes
+     - 80,291 instances at detailed route
+     - -53.1 on extracted parasitics
+     - -288.3
+     - -4.5 at FF
+     - 
+     - 2,177 after pass 4; 1,733 nets open (signoff-2, stopped)
+     - 
+   * - vt-1
+     - 1a79c81
+     - 45
+     - flavour swaps on route-3 (103 cells)
+     - 79,152
+     - 
+     - 
+     - shift -21.0 at FF in the flow's timing
+     - 
+     - as route-3
+     - 

@@ -78,3 +78,19 @@ among them the new clock-slew and hold buffers' nets, so this detailed
 route left nets unconnected that its own marker count does not show.
 The repair stage as it stands makes the layout worse than route-3 and is
 not used for the final views (FINAL_FROM).
+
+vt-1: flavour swaps on route-3 (commit 1a79c81)
+===============================================
+
+``make vt`` ran eco_vt.tcl on the routed database of route-3, in a
+separate build folder: no cell moves and no wire changes, since a cell's
+RVT, LVT and SLVT flavours share footprint and pins. In shift mode, 114
+endpoints had less than 3 ps of hold slack at FF on the extracted
+parasitics; 103 cells on their paths went one flavour slower where their
+setup slack stayed above 30 ps, and 65 endpoints were left, the worst
+u_config.row_buffer[7]_reg at -21.0 ps (its path cells are already RVT).
+In func mode the flow's timing found no setup endpoint under 3 ps and three
+hold endpoints, whose cells were already RVT or short of setup slack; no
+swap was made. Sign-off's func-mode misses of signoff-1 (an output at -2.6
+ps, scan_in paths at -11.3 ps) are not seen by the flow's timing, which
+differs from sign-off's in its port budgets.

@@ -67,14 +67,16 @@ the own clock, cell and crossing checks.
 
 Open:
 
-- signoff-1 took the routed database to GDS without the repair stage, so
-  its hold, slew and clock-pin misses are those of the router's output.
-  The repair stage (flow/eco_clock.tcl, eco_shift.tcl, eco.tcl) has not
-  yet completed on a routed layout. Its first run (eco-1) showed that the
-  detailed router, on a database read back from disk, routes every net
-  again over the existing wires; its second (eco-2) stopped in global
-  route. The stage now keeps the repaired global route and routes the
-  block again in full (runs/eco.rst).
+- signoff-1 took the routed database to GDS without repair, so its hold,
+  slew and clock-pin misses are those of the router's output. The repair
+  stage with new buffers (flow/eco_clock.tcl, eco_shift.tcl, eco.tcl) has
+  no working form yet: on a database read back from disk the detailed
+  router routes every net again over the kept wires (eco-1), and a full
+  route of the repaired block (eco-3) left 1,733 nets open, 2,177 markers
+  and setup at -53.1 ps (runs/eco.rst). The final views therefore start
+  from route-3 (FINAL_FROM=route). Same-footprint flavour swaps
+  (flow/eco_vt.tcl, FINAL_FROM=vt) move no wire; vt-1 mended part of the
+  shift-mode hold misses in the flow's timing and has not been signed off.
 - Routing, DRC and LVS fail in one 16 x 13 um spot below the pin channel
   between maps 0 and 1, where the maps' read data leave the channel among
   placement repair buffers. place-6 halved it (runs/place-6.rst,
@@ -123,8 +125,8 @@ The test command is
 and `make ci` runs it with the model tests, the four-state and divider
 simulations on the RTL, the flow through placement, the early sign-off run
 on the placed database and the floorplan checks, as the landing checks do.
-On a clean clone with an empty HOME the landing checks passed in 26 minutes
-at commit bd4add6. `make signoff` builds every stage to GDS under
+On a clean clone with an empty HOME the landing checks passed in 33 minutes
+at commit 96ef1a7. `make signoff` builds every stage to GDS under
 build/cwm/ from the routed database (`FINAL_FROM=vt` adds flavour swaps on
 it, `FINAL_FROM=eco` the repair stage that reroutes), writes the hand-off views (`make views`), runs the own checks
 (check-clocks, check-cells, crossings, scan-sim, xcheck-sim, sync-sim) and
