@@ -94,3 +94,17 @@ hold endpoints, whose cells were already RVT or short of setup slack; no
 swap was made. Sign-off's func-mode misses of signoff-1 (an output at -2.6
 ps, scan_in paths at -11.3 ps) are not seen by the flow's timing, which
 differs from sign-off's in its port budgets.
+
+signoff-3: sign-off run on vt-1 (stopped at landing)
+----------------------------------------------------
+
+``make signoff FINAL_FROM=vt SIGNOFF_JOBS=12`` ran in a separate clone at
+commit 96ef1a7. By 1,536 s it had reported: slack with shift hold -21.0 ps
+at FF (66 endpoints; signoff-1: -31.5 ps, 82), func hold -10.1 ps at FF (49;
+signoff-1: -11.3 ps, 50), shift output hold met, and the output setup miss
+of -2.6 ps unchanged; electrical and clocks as in signoff-1; and lvs with a
+new miss besides the 51 shorted groups: 16 wires, vias or pins of the
+database missing from the GDS, on M2 (signoff-1 had none; signoff-2 on
+eco-3 had 13). The cause was not found. Routing, drc, ir, gatesim, rtl
+and mutants had not reported when the session's runs were stopped, so
+vt-1 is not taken for the final views.
