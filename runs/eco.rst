@@ -105,6 +105,13 @@ signoff-1: -11.3 ps, 50), shift output hold met, and the output setup miss
 of -2.6 ps unchanged; electrical and clocks as in signoff-1; and lvs with a
 new miss besides the 51 shorted groups: 16 wires, vias or pins of the
 database missing from the GDS, on M2 (signoff-1 had none; signoff-2 on
-eco-3 had 13). The cause was not found. Routing, drc, ir, gatesim, rtl
-and mutants had not reported when the session's runs were stopped, so
-vt-1 is not taken for the final views.
+eco-3 had 13). By 2,245 s: mutants, gatesim and power passed; ir as in
+signoff-1 (4.06%); routing with 41 items (signoff-1: 31), noting that no
+wire has a patch; drc with the same 16 missing shapes and new M2.S.6 and
+M3.S.6 corner-spacing markers (265 and 2,393). The cause: eco_vt.tcl
+extracts parasitics in the same session before it writes its database,
+and extraction drops the router's patches (final.tcl writes its database
+before extracting for this reason; eco.tcl and eco_shift.tcl do the same
+as eco_vt.tcl). The extraction belongs in a session of its own that only
+writes the SPEF; that change has not been made or run. vt-1 is not taken
+for the final views.
