@@ -29,7 +29,7 @@ $(BACK_BUILD)/kit/%.gds:
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-$(BACK_BUILD)/cts/inputs.md5: $(BACK_BUILD)/place/cwm.odb flow/cts.tcl flow/cts_balance.tcl flow/cts_repair.tcl flow/cts_repair_shift.tcl flow/corners.tcl $(SDC) FORCE
+$(BACK_BUILD)/cts/inputs.md5: $(BACK_BUILD)/place/cwm.odb flow/cts.tcl flow/cts_balance.tcl flow/cts_repair.tcl flow/cts_repair_shift.tcl flow/reload_sdc.tcl flow/corners.tcl $(SDC) FORCE
 	$(call stamp,Kit|Placement and routing layers)
 
 $(BACK_BUILD)/cts/cwm.odb: $(BACK_BUILD)/cts/inputs.md5 | $(BACK_KIT)
@@ -47,12 +47,15 @@ cts: $(BACK_BUILD)/cts/cwm.odb
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-$(BACK_BUILD)/route/inputs.md5: $(BACK_BUILD)/cts/cwm.odb flow/route.tcl flow/corners.tcl FORCE
+$(BACK_BUILD)/route/inputs.md5: $(BACK_BUILD)/cts/cwm.odb flow/route.tcl flow/route_detail.tcl flow/reload_sdc.tcl flow/corners.tcl $(SDC) FORCE
 	$(call stamp,Kit|Placement and routing layers)
 
 $(BACK_BUILD)/route/cwm.odb: $(BACK_BUILD)/route/inputs.md5 | $(BACK_KIT)
 	$(call openroad,flow/route.tcl,$(BACK_BUILD)/route/route.log)
-	@grep -E "GRT-0096|Total|^M[0-9]" $(BACK_BUILD)/route/route.log | tail -12 > $(BACK_BUILD)/route/reports/overflow.txt
+	@cat $(BACK_BUILD)/route/reports/global_setup.txt $(BACK_BUILD)/route/reports/global_hold.txt
+	$(call openroad,flow/route_detail.tcl,$(BACK_BUILD)/route/route_detail.log)
+	@cat $(BACK_BUILD)/route/reports/shift_before.txt $(BACK_BUILD)/route/reports/shift.txt
+	@grep -E "GRT-0096|Total|^M[0-9]" $(BACK_BUILD)/route/route_detail.log | tail -12 > $(BACK_BUILD)/route/reports/overflow.txt
 	@cat $(BACK_BUILD)/route/reports/route.txt
 
 route: $(BACK_BUILD)/route/cwm.odb

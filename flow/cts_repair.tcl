@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/reload_sdc.tcl
 set_thread_count $threads
 
 set out_dir $back_build/cts
@@ -14,6 +15,10 @@ load_corners constraints/cwm_func.sdc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The port budgets count from the clock arrival that the SDC finds when it
+# is read, so it is read again with the parasitics in.
+reload_sdc constraints/cwm_func.sdc
 
 report_clock_slack $out_dir/reports/pre_repair_setup.txt max slow
 report_clock_slack $out_dir/reports/pre_repair_hold.txt min fast

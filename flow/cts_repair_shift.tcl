@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/reload_sdc.tcl
 set_thread_count $threads
 
 set out_dir $back_build/cts
@@ -14,6 +15,10 @@ load_corners constraints/cwm_shift.sdc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The port budgets count from the clock arrival that the SDC finds when it
+# is read, so it is read again with the parasitics in.
+reload_sdc constraints/cwm_shift.sdc
 
 # ----------------------------------------------------------------------------
 # Hold repair on scan_clk

@@ -162,6 +162,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # of an R180 macro or the west side of an MX one.
 set mouth_width 12.0
 set mouth_depth 8.0
+set mouth_zones {}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pairs {}
@@ -208,6 +209,40 @@ for {set index 1} {$index < [llength $pairs]} {incr index} {
         }
     }
     puts "channel mouth between [$west getName] and [$east getName] kept free"
+    set zone_half [expr {round($mouth_zone_half_width * $dbu)}]
+    lappend mouth_zones [list [expr {$center - $zone_half}] [expr {$floor - round($mouth_zone_below * $dbu)}] \
+        [expr {$center + $zone_half}] [[$east getBBox] yMin]]
+}
+
+# Repair buffers of the write-data bus and the gates of the map read
+# multiplexer piled up against the east edges of these keep-outs, and
+# route-4 left all but one of its 241 routing markers in three such piles
+# (x 360-365 um and 400-405 um at y 24-28 um, x 390-395 um at y 30 um).
+# Cells in a zone around each mouth get wider padding, so the legalizer
+# spreads them and the router finds room for their pins.
+proc pad_mouth_cells {} {
+    global mouth_zones mouth_padding output_banks
+    set padded {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach zone $mouth_zones {
+            lassign $zone left bottom right top
+            if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                if {[lsearch -exact $output_banks $inst] < 0} {
+                    lappend padded $inst
+                }
+                break
+            }
+        }
+    }
+    foreach inst $padded {
+        dpl::set_padding_inst $inst $mouth_padding $mouth_padding
+    }
+    puts "mouth padding of $mouth_padding sites on [llength $padded] cells"
 }
 
 # ----------------------------------------------------------------------------
@@ -267,9 +302,11 @@ repair_design
 # the default 500 sites from a free site, so the search covers the core.
 set legal_range {1500 150}
 set_placement_padding -global -left $cell_padding -right $cell_padding
+pad_mouth_cells
 detailed_placement -max_displacement $legal_range
 estimate_parasitics -placement
 repair_design
+pad_mouth_cells
 detailed_placement -max_displacement $legal_range
 set_case_analysis 0 [get_ports scan_en]
 check_placement -verbose

@@ -1,9 +1,10 @@
 # ============================================================================
-# route.tcl : global route, repair, antennas and detailed route
+# route.tcl : global route and func-mode repair on its parasitics
 # ============================================================================
 
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/reload_sdc.tcl
 
 # Eight threads, pinned, so that runs repeat.
 set_thread_count 8
@@ -36,8 +37,13 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 # ----------------------------------------------------------------------------
 # Moved and new cells are routed again incrementally. scan_en is freed while
 # repair_design runs, so that its nets, which also feed the clock gates'
-# scan enables, are repaired.
+# scan enables, are repaired. The SDC is read again once the parasitics are
+# in, so that the port budgets count from the same reference pin as at
+# sign-off. Hold is repaired with the margin route_hold_margin (ps) of
+# settings.tcl: with 10 ps here, signoff-5 found func-mode hold 13.5 ps
+# short at FF.
 estimate_parasitics -global_routing
+reload_sdc constraints/cwm_func.sdc
 report_clock_slack $out_dir/reports/global_setup_before.txt max slow
 report_clock_slack $out_dir/reports/global_hold_before.txt min fast
 
@@ -46,59 +52,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion.rpt
 
 estimate_parasitics -global_routing
 report_clock_slack $out_dir/reports/global_setup.txt max slow
 report_clock_slack $out_dir/reports/global_hold.txt min fast
-write_guides $out_dir/route.guide
-write_db $out_dir/global.odb
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-# The kit's technology LEF carries no antenna rules and the library no
-# diode, so the check is expected to find nothing. Should a rule appear,
-# the nets are repaired by layer jumpers.
-if {[check_antennas -report_file $out_dir/reports/antenna_global.txt]} {
-    repair_antennas -jumper_only -iterations 3
-    check_placement
-}
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-# Routing stops after four passes and saves its database, since later
-# passes took 13 to 22 minutes each on this block (route-2). The repair
-# stage routes on from that database until no marker is left.
-detailed_route \
-    -output_drc $out_dir/reports/drc.rpt \
-    -drc_report_iter_step 2 \
-    -droute_end_iter 4 \
-    -verbose 1
-check_antennas -report_file $out_dir/reports/antenna.txt
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-set markers 0
-set handle [open $out_dir/reports/drc.rpt]
-foreach line [split [read $handle] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
-    }
-}
-close $handle
-set report [open $out_dir/reports/route.txt w]
-puts $report [format "%-24s %8d" drc_markers $markers]
-puts $report [format "%-24s %8d" cells [llength [[ord::get_db_block] getInsts]]]
-close $report
-utl::teeStringBegin
-report_design_area
-set report [open $out_dir/reports/area.txt w]
-puts $report [utl::teeStringEnd]
-close $report
-
-write_db $out_dir/$design.odb
+write_db $out_dir/global_func.odb

@@ -172,6 +172,12 @@ set cell_padding      1
 # clock, scan and hold buffers among them.
 set bank_gap_sites    10
 
+# Cells within 16 um either side of a pin channel's mouth, from 4 um below
+# its keep-out up to the macros, keep two free sites each side.
+set mouth_zone_half_width 16.0
+set mouth_zone_below      4.0
+set mouth_padding         2
+
 set min_route_layer   M2
 set max_route_layer   M7
 set min_clock_layer   M4
@@ -180,3 +186,9 @@ set min_clock_layer   M4
 # Over the macros M6 is the only free horizontal layer, and its full
 # capacity is needed there, so M4 to M7 keep every track.
 set layer_adjustments {M2 0.30 M3 0.20 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+
+# Hold margin (ps) of the repairs on global-route parasitics, in both modes.
+set route_hold_margin 20
+
+# Detailed-route passes at most.
+set droute_passes     12

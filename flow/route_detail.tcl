@@ -1,0 +1,115 @@
+# ============================================================================
+# route_detail.tcl : shift-mode hold on global-route parasitics, antennas
+#                    and detailed route
+# ============================================================================
+
+source flow/settings.tcl
+source flow/corners.tcl
+source flow/reload_sdc.tcl
+
+# Eight threads, pinned, so that runs repeat.
+set_thread_count 8
+
+set out_dir $back_build/route
+file mkdir $out_dir/reports
+
+# The func-mode repair of flow/route.tcl comes in; this session times
+# shift mode, since one session holds the constraints of one mode.
+read_db $out_dir/global_func.odb
+set ::clock_tree_built 1
+load_corners constraints/cwm_shift.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -global -left $cell_padding -right $cell_padding
+
+pin_access
+global_route -congestion_iterations 30 -allow_congestion -verbose
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold on global-route parasitics
+# ----------------------------------------------------------------------------
+# Shift mode had hold repair only at the clock-tree stage, on placement
+# parasitics with a 10 ps margin, and signoff-5 found it 20.6 ps short at
+# FF on 226 endpoints. scan_en is free in this SDC, so the shift paths
+# into SI and the capture paths between the trees on scan_clk are both
+# repaired. Setup in this mode has the 10 ns scan period to spare.
+estimate_parasitics -global_routing
+reload_sdc constraints/cwm_shift.sdc
+utl::teeStringBegin
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+set report [open $out_dir/reports/shift_before.txt w]
+puts $report [utl::teeStringEnd]
+close $report
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_shift.rpt
+
+estimate_parasitics -global_routing
+utl::teeStringBegin
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+set report [open $out_dir/reports/shift.txt w]
+puts $report [utl::teeStringEnd]
+close $report
+report_checks -path_delay min -scenes fast -group_path_count 1 -format full_clock_expanded -digits 1 \
+    > $out_dir/reports/shift_worst_hold.txt
+write_guides $out_dir/route.guide
+write_db $out_dir/global.odb
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The kit's technology LEF carries no antenna rules and the library no
+# diode, so the check is expected to find nothing. Should a rule appear,
+# the nets are repaired by layer jumpers.
+if {[check_antennas -report_file $out_dir/reports/antenna_global.txt]} {
+    repair_antennas -jumper_only -iterations 3
+    check_placement
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# Route-4 stopped after four passes with 241 markers, the last pass taking
+# 2.5 minutes; its markers lay in three spots, where more passes can work
+# on them. Routing stops after $droute_passes passes, or earlier with no
+# marker left.
+detailed_route \
+    -output_drc $out_dir/reports/drc.rpt \
+    -drc_report_iter_step 2 \
+    -droute_end_iter $droute_passes \
+    -verbose 1
+check_antennas -report_file $out_dir/reports/antenna.txt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set markers 0
+set handle [open $out_dir/reports/drc.rpt]
+foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $handle
+set report [open $out_dir/reports/route.txt w]
+puts $report [format "%-24s %8d" drc_markers $markers]
+puts $report [format "%-24s %8d" cells [llength [[ord::get_db_block] getInsts]]]
+close $report
+utl::teeStringBegin
+report_design_area
+set report [open $out_dir/reports/area.txt w]
+puts $report [utl::teeStringEnd]
+close $report
+
+write_db $out_dir/$design.odb
