@@ -31,6 +31,26 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m67_cut_pitch
 # ----------------------------------------------------------------------------
 # Macro grids
 # ----------------------------------------------------------------------------
+# The code table draws 3.3 mW (signoff-5) through eight VDD stripes on M4,
+# 14.6 um long, which the core M5 straps crossed at two points each:
+# signoff-5 found 28.5 mV (4.07%) at its supply pin, against about 13 mV
+# in the rows beside it. A grid of its own lays M5 straps across every
+# stripe each 1.08 um, clear of the signal pins on its west edge, and
+# joins them to the core M6 strap above (13 straps and 104 M4-M5 vias a
+# net, against 2 and 16).
+set table_insts {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x28"} {
+        lappend table_insts [$inst getName]
+    }
+}
+define_pdn_grid -name table -voltage_domains CORE -macro -instances $table_insts \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid table -layer M5 -width $m5_width -spacing $m5_spacing -pitch $table_strap_pitch \
+    -offset $table_strap_offset -starts_with POWER
+add_pdn_connect -grid table -layers {M4 M5}
+add_pdn_connect -grid table -layers {M5 M6}
+
 # Upright macros have horizontal M4 supply pins, which the core M5 straps
 # cross.
 define_pdn_grid -name upright -voltage_domains CORE -macro -orient {R0 R180 MX MY} -default \

@@ -136,6 +136,11 @@ set m7_offset         2.0
 # Default V6 arrays stand 34 nm apart, and the deck wants 45 nm.
 set m67_cut_pitch     {0.08 0.08}
 
+# Code-table straps: M5 pairs from 1.0 um off its west (pin) edge, every
+# 1.08 um.
+set table_strap_pitch  1.08
+set table_strap_offset 1.0
+
 # Frame-buffer straps lie on every pair of its turned M4 pins, which repeat
 # every 0.768 um with the first VDD pin centred 0.28 um from the macro's west
 # edge. The grid check counts each pin shape on its own, so none may be left
