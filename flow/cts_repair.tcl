@@ -39,9 +39,11 @@ set_case_analysis 0 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Setup is repaired at the slow corner and hold at the fast one, in one
 # session, so hold buffers are checked against slow-corner setup. The hold
-# margin covers the flat-timing difference seen at sign-off.
+# margin is 20 ps: with 10 ps here and at global route, signoff-5 found
+# func-mode hold 13.5 ps short at FF. Each hold buffer at global route
+# routes the design again incrementally, so most are inserted here.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 20 -verbose
 detailed_placement
 check_placement -verbose
 global_connect

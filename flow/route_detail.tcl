@@ -39,7 +39,13 @@ global_route -congestion_iterations 30 -allow_congestion -verbose
 # parasitics with a 10 ps margin, and signoff-5 found it 20.6 ps short at
 # FF on 226 endpoints. scan_en is free in this SDC, so the shift paths
 # into SI and the capture paths between the trees on scan_clk are both
-# repaired. Setup in this mode has the 10 ns scan period to spare.
+# repaired. Setup in this mode has the 10 ns scan period to spare. Each
+# buffer here routes the design again incrementally (on route-4, 10,194
+# endpoints lay within a 20 ps margin, and the repair had not finished
+# its first pass in 35 minutes), so the clock-tree stage repairs with
+# 25 ps on placement parasitics and this one with half the func-mode
+# margin.
+set shift_hold_margin [expr {$route_hold_margin / 2}]
 estimate_parasitics -global_routing
 reload_sdc constraints/cwm_shift.sdc
 utl::teeStringBegin
@@ -50,7 +56,7 @@ puts $report [utl::teeStringEnd]
 close $report
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_shift.rpt
 
