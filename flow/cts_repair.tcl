@@ -38,11 +38,15 @@ set_case_analysis 0 [get_ports scan_en]
 # Timing repair
 # ----------------------------------------------------------------------------
 # Setup is repaired at the slow corner and hold at the fast one, in one
-# session, so hold buffers are checked against slow-corner setup. The hold
-# margin is 20 ps: with 10 ps here and at global route, signoff-5 found
-# func-mode hold 13.5 ps short at FF. Each hold buffer at global route
-# routes the design again incrementally, so most are inserted here.
+# session, so hold buffers are checked against slow-corner setup. With
+# 10 ps here and at global route, signoff-5 found func-mode hold 13.5 ps
+# short at FF. Each hold buffer at global route routes the design again
+# incrementally, so most are inserted here. The repair leaves an endpoint
+# alone when its setup slack cannot give the whole margin: with 20 ps at
+# once it inserted 4,372 buffers where 10 ps had taken 8,802, and left the
+# frame buffer's address at -38.5 ps. So 10 ps comes first and 20 ps after.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 repair_timing -hold -hold_margin 20 -verbose
 detailed_placement
 check_placement -verbose

@@ -39,9 +39,9 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 # repair_design runs, so that its nets, which also feed the clock gates'
 # scan enables, are repaired. The SDC is read again once the parasitics are
 # in, so that the port budgets count from the same reference pin as at
-# sign-off. Hold is repaired with the margin route_hold_margin (ps) of
-# settings.tcl: with 10 ps here, signoff-5 found func-mode hold 13.5 ps
-# short at FF.
+# sign-off. Hold is repaired with 10 ps and then with the margin
+# route_hold_margin (ps) of settings.tcl, as in the clock-tree stage: with
+# 10 ps alone, signoff-5 found func-mode hold 13.5 ps short at FF.
 estimate_parasitics -global_routing
 reload_sdc constraints/cwm_func.sdc
 report_clock_slack $out_dir/reports/global_setup_before.txt max slow
@@ -52,6 +52,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion.rpt
