@@ -1096,6 +1096,11 @@ supply pins. The layers are as follows.
      - 0.544
      - 10.8 per net, 5.4 between VDD and VSS
      - supply pins
+   * - M5 over the code table
+     - vertical
+     - 0.12
+     - 1.08
+     - straps across its M4 supply stripes from 1.0 um off its pin edge, joined to the core M6 straps
    * - M5 over the frame buffer
      - vertical
      - 0.12
@@ -1133,19 +1138,33 @@ near the outline's utilization. At 0.60 the placer packed the mapper's read
 registers, their OR and the row registers under the maps to 80% of the
 rows there, and detailed routing did not converge in that band. Placement
 is routability-driven, and every cell keeps one free site on each side
-through every legalization, for pin access between neighbours.
+through every legalization, for pin access between neighbours. Cells
+within 16 um of a pin channel's mouth, from 4 um below its keep-out up to
+the macros, keep two free sites on each side: the write-data bus's repair
+buffers and the map read multiplexer's gates piled up against the
+keep-outs there, and route-4 left all but one of its routing markers in
+those piles.
 
 Global route keeps 30% of M2 and 20% of M3 for pin access and the rail vias.
 M4 to M7 keep every track, because M6 is the only free horizontal layer
 over the macros, and the macros' read data crosses them there.
 
-After detailed routing, a repair stage works on the routed database with
-extracted parasitics. It first gives register clock pins over 55 ps at TT
-a buffer for each 30 um cluster, since sign-off holds them to 60 ps. It then
-repairs slew, capacitance and fanout with scan_en free, so that the scan
-enable nets of the clock-gate copies are buffered, and setup at SS and hold
-at FF. Cells already placed are locked, only the nets of new and resized
-cells are routed again, and the router then clears any marker that remains.
+Hold buffers go in before the detailed route. The tree stage repairs
+func-mode hold on placement parasitics with a 10 ps margin and then with
+20 ps (the repair leaves an endpoint alone when its setup slack cannot
+give the whole margin, so one 20 ps step mended fewer endpoints), and
+shift-mode hold with 25 ps. Global route repairs func-mode hold with 10
+and then 20 ps and, in a session of its own, shift-mode hold with 10 ps:
+there each buffer is followed by an incremental global route of the
+design. Every repair session reads the SDC again once its parasitics are
+in, so that the port budgets count from the same reference pin as
+sign-off's. The detailed router may run 12 passes.
+
+On the routed database, flavour swaps mend hold and setup without moving
+a cell or a wire (the final views start there). A repair stage with new
+buffers (flow/eco_*.tcl) exists, but this router does not route
+incrementally on a database read from disk, and its trial on route-4 left
+2,183 markers, so it does not feed the final views.
 
 .. list-table:: Placement and routing settings
    :header-rows: 1
@@ -1160,5 +1179,11 @@ cells are routed again, and the router then clears any marker that remains.
      - 30% / 20% / 0
    * - signal layers / clock layers
      - M2 to M7 / M4 to M7
-   * - setup / hold margin of every repair
-     - 5 ps / 10 ps
+   * - setup margin of every repair
+     - 5 ps
+   * - hold margin, tree stage: func / shift
+     - 10 then 20 ps / 25 ps
+   * - hold margin, global route: func / shift
+     - 10 then 20 ps / 10 ps
+   * - detailed-route passes at most
+     - 12

@@ -302,3 +302,58 @@ record of each run that decided something stands beside this file.
      - 
      - LVS 36 shorts, wells pass
      - 
+   * - route-4 shift trial
+     - 2f887f9 (route_detail.tcl)
+     - 45
+     - shift-mode hold at global route with 20 ps on route-4; stopped after 35 minutes in its first pass
+     - 
+     - 
+     - 
+     - -6.9 shift at FF at global route, 10,194 endpoints within 20 ps
+     - 0
+     - not run
+     - 
+   * - place-8
+     - 1f2f329
+     - 45
+     - detailed placement, mouth padding, code-table grid
+     - 
+     - -25.7
+     - -110.9
+     - not run
+     - not run
+     - not run
+     - 
+   * - cts-5
+     - f58186c
+     - 45
+     - clock trees, func hold with 20 ps in one step (rejected)
+     - 
+     - +7.3
+     - 0.0
+     - -38.5 clk_core, -90.6 clk_d4 at FF
+     - 
+     - 
+     - 
+   * - cts-6
+     - 2f887f9
+     - 45
+     - clock trees, func hold with 10 then 20 ps, shift with 25 ps
+     - 
+     - +8.4
+     - 0.0
+     - +15.0 clk_core at FF
+     - 
+     - 
+     - 32,319 (design area)
+   * - route-5
+     - 2f887f9
+     - 45
+     - detailed route, twelve passes
+     - 94,155
+     - -3.0 at global route after repair
+     - -8.4
+     - +18.9 at FF at global route (clk_core)
+     - 0 at global route
+     - 2 after pass 11
+     - 32,784 (design area)
