@@ -357,3 +357,36 @@ record of each run that decided something stands beside this file.
      - 0 at global route
      - 2 after pass 11
      - 32,784 (design area)
+   * - vt-4
+     - 2f887f9
+     - 45
+     - flavour swaps on route-5 (67 cells)
+     - 94,155
+     - 
+     - 
+     - 
+     - 
+     - as route-5
+     - 
+   * - signoff-7
+     - 2f887f9
+     - 45
+     - route-5 with vt-4 to GDS, whole sign-off run
+     - 94,155
+     - +9.6, sign-off
+     - 0.0
+     - func met, -8.5 shift at FF (7), sign-off
+     - 
+     - routing 2, DRC none (sampled), LVS 1 short
+     - 12,429
+   * - signoff-8
+     - 2f887f9 (abstract of signoff-7)
+     - 45
+     - rebuilt and drc only, on the final views of signoff-7
+     - 94,155
+     - 
+     - 
+     - 
+     - 
+     - DRC none (sampled); rebuilt passes
+     - 

@@ -170,3 +170,79 @@ bin at x = 360 um, y = 20 um); the later passes cleared them. The two
 left are on M3 beside VDD: a short of ``net15394`` at (364.41, 28.35) um
 and a spacing marker of ``net17095`` at (402.30, 27.81) um, at the mouths
 of maps 1 and 2.
+
+Flavour swaps (vt-4) and sign-off (signoff-7, signoff-8)
+========================================================
+
+eco_vt.tcl made 32 swaps in shift mode (27 hold endpoints under 3 ps at
+FF, 12 left) and 35 in func mode (19 setup endpoints under 3 ps; one hold
+endpoint under 3 ps, not swapped). ``make signoff SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` then took the result to GDS, wrote the views,
+ran the own checks and the whole sign-off command: SIGNOFF FAIL, 21 checks
+passed; failed: drc, slack, rebuilt; open: routing, ir, lvs, clocks,
+electrical. drc failed only because its pending row had nothing left to
+list, and rebuilt because views/cwm.lef still held route-4's abstract.
+With the row removed and this run's abstract committed, ``signoff run
+--only rebuilt,drc`` on the same final views passed both (signoff-8).
+
+.. list-table:: signoff-7 (route-5, vt-4) against signoff-5 (route-4, vt-3)
+   :header-rows: 1
+
+   * - figure
+     - signoff-5
+     - signoff-7
+   * - routing rule markers (shorts)
+     - 238 (88)
+     - 2 (1)
+   * - LVS shorted groups
+     - 36
+     - 1 (VDD to net15394)
+   * - DRC markers in the sampled windows
+     - 23 in 4 rules
+     - none
+   * - setup, worst
+     - +14.7 ps
+     - +9.6 ps
+   * - hold, func FF
+     - -13.5 ps (178)
+     - met
+   * - hold, shift FF
+     - -20.6 ps (226)
+     - -8.5 ps (7 of 45,841)
+   * - output hold, shift FF
+     - -2.9 ps (1)
+     - met
+   * - slew over 150 ps at SS / FF
+     - 520 / 48 pins
+     - 609 / 46 pins (213.4 ps at SS)
+   * - clock pins over 60 ps at TT
+     - 2 (100.8 ps)
+     - 1 (151.4 ps, the clk_d4 reset synchroniser's first stage)
+   * - port skew, clk_core
+     - 70.5 ps at FF (1 of 29)
+     - 65.9 ps at FF (2 of 29)
+   * - clk_core insertion at SS / skew at FF (own check)
+     - 444.8 / 107.4 ps
+     - 435.8 / 92.0 ps
+   * - crossing skew clk_core and clk_d4 at FF
+     - 91.4 ps
+     - 85.5 ps
+   * - clock-tree slew at FF
+     - 258.8 ps
+     - 233.5 ps
+   * - IR drop, VDD
+     - 4.07%
+     - 3.44% (24.1 mV at the code table)
+   * - power
+     - 75.2 mW
+     - 75.2 mW
+
+The own checks: check-clocks and crossings fail as listed in tb/pending;
+check-cells (SLVT 4.69%), scan-sim, xcheck-sim and sync-sim pass. The
+figures in runs/signoff.csv, runs/cwm_layout.png and views/cwm.lef come
+from signoff-7.
+
+Next: more detailed-route passes for the two markers left; the clock tree
+(level-4 nets, the clk_d4 reset synchroniser's clock pin, the port
+register of the map read data); the code table's remaining drop; the
+seven shift-mode hold endpoints.

@@ -2,16 +2,16 @@ name,figure,value
 cwm,bench_cycles,65795
 cwm,bench_mapper_cells_per_kcycle,1000
 cwm,bench_stuffing_fraction,0.506
-cwm,cell_area_um2,11389.4
+cwm,cell_area_um2,12429.1
 cwm,core_area_um2,55400.2
 cwm,die_area_um2,57960.5
 cwm,excepted_endpoints,12
 cwm,exceptions,9
-cwm,hold_slack_ns,-0.020558
+cwm,hold_slack_ns,-0.008471
 cwm,max_delays_ns,7
 cwm,period_ns,1
-cwm,power_mw,75.2174
-cwm,setup_slack_ns,0.014727
+cwm,power_mw,75.2325
+cwm,setup_slack_ns,0.009634
 cwm,synth_cells,60377
-cwm,timed_endpoints,76787
-cwm,wire_length_um,813422
+cwm,timed_endpoints,76823
+cwm,wire_length_um,841114
