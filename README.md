@@ -138,8 +138,8 @@ The test command is
 and `make ci` runs it with the model tests, the four-state and divider
 simulations on the RTL, the flow through placement, the early sign-off run
 on the placed database and the floorplan checks, as the landing checks do.
-On a clean clone with an empty HOME the landing checks passed in 25 minutes
-at commit c75931c. `make signoff` builds every stage to GDS under
+On a clean clone with an empty HOME the landing checks passed in 24 minutes
+at commit cee412f; the commit after it changes this README only. `make signoff` builds every stage to GDS under
 build/cwm/ from the routed database with flavour swaps (`FINAL_FROM=vt`,
 the default; `FINAL_FROM=route` takes the routed database as it is and
 `FINAL_FROM=eco` the repair stage with new buffers), writes the hand-off
