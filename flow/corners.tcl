@@ -31,6 +31,26 @@ proc load_corners {sdc {corners {slow fast}}} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# The platform keeps every xp cell out, the delay cells HB1xp67 to HB4xp67
+# among them, so hold repair strung BUFx2 cells: cts-9 held 24,191 of them
+# in 95,160 instances. On the same tree with the delay cells free for hold
+# repair alone (cts-10) it held 15,651 hold cells (15,548 HB4xp67) in
+# 86,620 instances, with hold +15.6 ps against +10.5 and setup +3.9 ps
+# against +1.9 for clk_core (placement parasitics), and at global route
+# the band below the maps, where the router's markers gather, held 2,240
+# hold cells against 3,108 (runs/route-7.rst). The cells are barred again
+# after each repair, so that setup and slew repair never pick them.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+proc repair_hold {margin args} {
+    global hold_cells dont_use
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $margin {*}$args
+    set_dont_use $dont_use
+}
+
+# ----------------------------------------------------------------------------
 # Slack by clock
 # ----------------------------------------------------------------------------
 # WNS, TNS and failing endpoints of each capture clock at one corner, from

@@ -48,8 +48,8 @@ set_case_analysis 0 [get_ports scan_en]
 # once it inserted 4,372 buffers where 10 ps had taken 8,802, and left the
 # frame buffer's address at -38.5 ps. So 10 ps comes first and 20 ps after.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
-repair_timing -hold -hold_margin 20 -verbose
+repair_hold 10 -verbose
+repair_hold 20 -verbose
 detailed_placement
 check_placement -verbose
 global_connect

@@ -40,7 +40,7 @@ reload_sdc constraints/cwm_shift.sdc
 # incremental route.
 report_checks -path_delay min -scenes fast -group_path_count 1 -format end -digits 1 \
     > $out_dir/reports/shift_hold_before.txt
-repair_timing -hold -hold_margin 25 -verbose
+repair_hold 25 -verbose
 detailed_placement
 check_placement -verbose
 global_connect

@@ -79,7 +79,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -verbose
-repair_timing -hold -hold_margin 10 -skip_pin_swap -verbose
+repair_hold 10 -skip_pin_swap -verbose
 
 set touched {}
 set locked {}

@@ -35,7 +35,7 @@ set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -hold -hold_margin 10 -skip_pin_swap -verbose
+repair_hold 10 -skip_pin_swap -verbose
 
 set touched {}
 set locked {}

@@ -52,8 +52,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold 10
+repair_hold $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion.rpt
 

@@ -108,7 +108,7 @@ puts $report [utl::teeStringEnd]
 close $report
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_hold $shift_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_shift.rpt
 

@@ -214,8 +214,12 @@ set clock_ndr_span    30.0
 
 # repair_design mends slew to this share (%) under the limit. On route-5
 # the long signal nets that buffers from placement drive read up to 213 ps
-# at sign-off, against about 150 ps on global-route parasitics.
-set slew_margin       30
+# at sign-off, against about 150 ps on global-route parasitics. At 30%
+# (cts-9, cts-10) the tree stage's repair put 1,052 buffers into the band
+# below the maps (x 320 to 440 um, y 10 to 40 um), where route-7's router
+# markers piled up; at 15% (cts-11) it put 583 there, and global route
+# then found 248 slew violations against 908.
+set slew_margin       15
 
 # ----------------------------------------------------------------------------
 # Clock routing
