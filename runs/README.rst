@@ -456,3 +456,58 @@ record of each run that decided something stands beside this file.
      - 
      - 
      - 
+   * - route-7
+     - 10dc73c
+     - 45
+     - detailed route on cts-9 (stopped in pass 8)
+     - 96,926
+     - -5.1 at global route after repair
+     - -7.5
+     - +16.5 at FF at global route (clk_core); shift +11.1
+     - 0 at global route
+     - 36,565 / 13,194 / 12,172 / 5,842 / 4,729 / 4,256 / 3,903 / 3,684 after passes 0 to 7
+     - 
+   * - cts-10
+     - 5e92498 at a slew margin of 30%
+     - 45
+     - clock trees as cts-9, hold repair with delay cells
+     - 86,620
+     - +3.9
+     - 0.0
+     - +15.6 clk_core at FF; shift +24.8
+     - 
+     - 
+     - 
+   * - route-8
+     - 5e92498 at a slew margin of 30%
+     - 45
+     - detailed route on cts-10 (stopped after pass 0)
+     - 88,349
+     - -4.1 at global route after repair
+     - -4.1
+     - +16.1 at FF at global route (clk_core); shift +16.8
+     - 0 at global route
+     - 33,650 after pass 0
+     - 
+   * - cts-11
+     - 5e92498 (three threads)
+     - 45
+     - clock trees as cts-9, delay cells, slew margin 15%
+     - 85,504
+     - +4.6
+     - 0.0
+     - +15.5 clk_core at FF; shift +23.1
+     - 
+     - 
+     - 
+   * - route-9
+     - 5e92498 (tree stage at three threads)
+     - 45
+     - detailed route on cts-11 (in pass 5 when recorded)
+     - 86,148 at global route
+     - +3.4 at global route after repair
+     - 0.0
+     - +15.0 at FF at global route (clk_core)
+     - 0 at global route
+     - 30,961 / 7,586 / 6,510 / 2,046 / 1,289 after passes 0 to 4
+     - 

@@ -32,11 +32,21 @@ table's straps are 0.312 um wide, shift hold is repaired with 30 ps at the
 tree stage and the router may run 24 passes. Routing the long clock nets
 at double width was tried and given up (the kit allows rectangles only),
 and the content stamps, which had missed the settings of three sections,
-were mended. This flow's first run (route-6b) reached the detailed route
-with no global-route overflow, but the router left 14,024 markers after
-its third pass, piled at the mouths of the map and store pin channels
-among 102,167 instances (94,155 in route-5); it was neither finished nor
-signed off. So the figures below are still those of signoff-7.
+were mended. This flow's first runs reached the detailed route with no
+global-route overflow, but the router did not converge: route-6b left 14,024 markers
+after its third pass and route-7 (shift margin 25 ps) 3,684 after its
+eighth, piled at the mouths of the map and store pin channels. The
+markers grew with the cell count in the band under the macros (10,505 cells
+in route-5, 11,661 in route-7), which the 30% slew margin had filled with
+about 1,170 more buffers (runs/route-7.rst). The flow of commit 5e92498
+repairs hold with the kit's delay cells (HB1xp67 to HB4xp67) instead of
+BUFx2 chains and mends slew to 15% under the limit: on the same tree,
+86,148 instances and 10,001 cells in the band at global route, with setup
+met there (+3.4 ps). Its first run (route-9) was still taking markers
+off in the router when this was written: 30,961 / 7,586 / 6,510 / 2,046 / 1,289
+markers after passes 0 to 4 (route-5: 30,194 / 6,631 / 4,777 / 619 /
+347). None of these runs was signed off, so the figures below are still
+those of signoff-7.
 
 ## Targets and results
 
@@ -103,14 +113,19 @@ Open:
   its last passes took under 2 minutes each, so more passes are cheap.
   This OpenROAD's detailed router does not route incrementally on a
   database read from disk (eco-4 rerouted the whole die), so no repair
-  after the routing stage is made.
+  after the routing stage is made. The flow after signoff-7 has not yet
+  routed clean: route-7 was stopped with 3,684 markers after eight passes,
+  and the router's markers grew with the cell count in the band under
+  the maps (10,505 cells in route-5, 11,661 in route-7; runs/route-7.rst).
+  route-9, on the flow of commit 5e92498 (10,001 cells there), left 1,289
+  markers after pass 4 and had not finished when this was written.
 - Hold in shift mode: -8.5 ps at FF on 7 endpoints in signoff-7, capture
   paths from clk_d2 registers into clk_core registers, which scan_clk
   clocked 136 ps apart at FF on the worst pair. The current flow balances the trees on
   scan_clk. With 30 ps of shift margin at the tree stage the repair took
   10,634 buffers, most endpoints within it being scan links inside one
   tree; the flow now repairs with 25 ps (5,159 buffers at the tree
-  stage, cts-9, not routed yet). It has not been signed off yet.
+  stage, cts-9). It has not been signed off yet.
 - The clock tree: clk_core insertion (435.8 ps at SS), skew (92.0 ps),
   crossings to clk_d4 (85.5 ps), one port register (65.9 ps from the mean),
   tree slew (233.5 ps at the inputs of leaf buffers on level-4 nets) and
@@ -119,9 +134,11 @@ Open:
   buffers over 50 to 157 um (cts-4).
 - Slew: 609 pins over 150 ps at SS in signoff-7, most of them inputs on
   long nets driven by repair buffers from placement, and leaf clock-buffer
-  inputs on the longest tree nets. Electrical repair now works to 30% under
-  the limit (not yet signed off); the tree nets are open, since the
-  double-width rule that was to halve their resistance broke the kit's
+  inputs on the longest tree nets. Electrical repair worked to 30% under
+  the limit in route-6 and route-7, which crowded the band under the maps
+  where the router did not converge; it now works to 15% (not yet signed
+  off, so whether 15% meets the limit is open). The tree nets are open,
+  since the double-width rule that was to halve their resistance broke the kit's
   rectangles-only rule (route-6).
 - Static IR drop on VDD is 3.44% at the code-table macro's supply pin on
   the north edge, over 3%, against an average drop of 1.4 mV (0.2%). The
