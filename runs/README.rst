@@ -503,11 +503,11 @@ record of each run that decided something stands beside this file.
    * - route-9
      - 5e92498 (tree stage at three threads)
      - 45
-     - detailed route on cts-11 (in pass 5 when recorded)
+     - detailed route on cts-11 (in pass 8 when recorded)
      - 86,148 at global route
      - +3.4 at global route after repair
      - 0.0
      - +15.0 at FF at global route (clk_core)
      - 0 at global route
-     - 30,961 / 7,586 / 6,510 / 2,046 / 1,289 after passes 0 to 4
+     - 30,961 / 7,586 / 6,510 / 2,046 / 1,289 / 1,195 / 1,099 / 957 after passes 0 to 7
      - 

@@ -235,13 +235,18 @@ overflow; shift-mode hold +10.4 ps, no buffer added).
      - 347
      - 4,729
      - 1,289
+   * - 5, 6, 7
+     - 277, 254, 233
+     - 4,256, 3,903, 3,684
+     - 1,195, 1,099, 957
 
 After pass 2, 5,172 of route-9's 6,510 markers lay between x = 240 and
 440 um and y = 10 and 40 um (1,245 in the 20 x 10 um bin at x = 360 um,
 y = 20 um; 905 at x = 380 um; 767 at x = 400 um): half of route-7's pile
 there, but above route-5's. From pass 2 to pass 4 route-9 took off
-80% of its markers (route-7: 61%, route-5: 93%). The router was still
-in its sixth pass (pass 5) when this record was written; its end, the
+80% of its markers (route-7: 61%, route-5: 93%), and passes 5 to 7
+about 8 to 13% each, at about 3 minutes a pass. The router was still in
+pass 8 when this record was written; its end, the
 GDS and a sign-off of route-9 are not in this record.
 
 Next

@@ -117,8 +117,8 @@ Open:
   routed clean: route-7 was stopped with 3,684 markers after eight passes,
   and the router's markers grew with the cell count in the band under
   the maps (10,505 cells in route-5, 11,661 in route-7; runs/route-7.rst).
-  route-9, on the flow of commit 5e92498 (10,001 cells there), left 1,289
-  markers after pass 4 and had not finished when this was written.
+  route-9, on the flow of commit 5e92498 (10,001 cells there), left 957
+  markers after pass 7 and had not finished when this was written.
 - Hold in shift mode: -8.5 ps at FF on 7 endpoints in signoff-7, capture
   paths from clk_d2 registers into clk_core registers, which scan_clk
   clocked 136 ps apart at FF on the worst pair. The current flow balances the trees on
