@@ -260,6 +260,176 @@ clock_tree_synthesis \
 report_cts -out_file $out_dir/reports/cts.txt
 
 # ----------------------------------------------------------------------------
+# Trunk edits
+# ----------------------------------------------------------------------------
+# On cts-11 the latest clk_core flop saw 17 stages from the port, 10 of
+# them tree buffers, and a mean insertion of 367 ps at the slow corner on
+# placement parasitics. Three causes were read from its paths:
+# - The builder set pairs of buffers on the level-1 and level-3 segments
+#   and a register-tree root buffer 2.4 um from the buffer it drives, each
+#   a fanout-1 stage of 24 ps to 29 ps. Every tree buffer that drives
+#   nothing but one other tree buffer is taken out here, and the net it
+#   fed is joined to the one that feeds it.
+# - A level-4 buffer drove up to 21 leaf buffers over up to 157 um, so the
+#   leaf stage took 52 ps to 60 ps. A tree net with more than
+#   clone_loads loads, or loads spread over more than clone_span, is split
+#   in halves along its longer side until each part fits, and each further
+#   part gets a copy of the driver, fed from the same net and set halfway
+#   between the driver and the part's loads. No stage is added. The
+#   level-0 nets, which carry the two halves of each tree, are kept whole,
+#   so that the latency balance below finds each tree behind one buffer.
+# - Flops that the builder left on a trunk net, without a leaf buffer,
+#   were clocked a stage early; they get a BUFx4 beside them.
+# The level-0 buffers, BUFx12 with about 32 fF of wire to drive, are taken
+# to BUFx24, and the clk_core port buffer from BUFx2 to BUFx6f.
+# On the tree stage alone (placement parasitics, slow corner, before
+# repair) these took clk_core from 329.0 / 366.9 / 405.2 ps (min, mean,
+# max; cts-11) to 258.2 / 306.5 / 343.0 ps (cts-12c), with the clock pin
+# slew from 142.1 ps to 43.0 ps (runs/cts-12.rst).
+set clone_loads 8
+set clone_span  [expr {round(50 * $dbu)}]
+
+proc tree_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc trunk_buffer {inst} {
+    set name [$inst getName]
+    return [expr {[string match clkbuf_* $name] && ![string match clkbuf_leaf* $name]}]
+}
+
+# Fanout-1 repeaters
+set removed 0
+foreach inst [$block getInsts] {
+    if {![trunk_buffer $inst]} continue
+    set output [[$inst findITerm Y] getNet]
+    set loads [tree_loads $output]
+    if {[llength $loads] != 1 || ![string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set load [lindex $loads 0]
+    $load disconnect
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    $load connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+}
+
+# Long or crowded tree nets split among copies of their driver
+proc split_loads {loads} {
+    global clone_loads clone_span dbu
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || $width + $height < 20 * $dbu
+        || ([llength $loads] <= $clone_loads && $width + $height <= $clone_span)} {
+        return [list $loads]
+    }
+    set keyed {}
+    foreach iterm $loads x $xs y $ys {
+        lappend keyed [list $iterm [expr {$width >= $height ? $x : $y}]]
+    }
+    set sorted [lmap item [lsort -integer -index 1 $keyed] {lindex $item 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] \
+                   [split_loads [lrange $sorted $half end]]]
+}
+
+# Moves loads to a new net driven by a new buffer of the given master, fed
+# from input, at the given location (database units).
+proc hang_loads {loads master input name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block [regsub {^clkbuf} $name clknet]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc loads_middle {loads} {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    return [list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
+}
+
+set split_nets 0
+set clones 0
+foreach inst [$block getInsts] {
+    if {![trunk_buffer $inst] || [string match clkbuf_0_* [$inst getName]]} continue
+    set parts [split_loads [tree_loads [[$inst findITerm Y] getNet]]]
+    if {[llength $parts] < 2} continue
+    lassign [$inst getLocation] x0 y0
+    set input [[$inst findITerm A] getNet]
+    foreach part [lrange $parts 1 end] {
+        lassign [loads_middle $part] x y
+        hang_loads $part [$inst getMaster] $input clkbuf_clone_$clones [expr {($x0 + $x) / 2}] [expr {($y0 + $y) / 2}]
+        incr clones
+    }
+    incr split_nets
+}
+
+# Flops on trunk nets
+set trunk_flops 0
+set trunk_nets 0
+set flop_buffer [$db findMaster BUFx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+    if {![trunk_buffer $inst]} continue
+    set output [[$inst findITerm Y] getNet]
+    set flops {}
+    foreach iterm [tree_loads $output] {
+        if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend flops $iterm
+        }
+    }
+    if {![llength $flops]} continue
+    hang_loads $flops $flop_buffer $output clkbuf_trunk_$trunk_nets {*}[loads_middle $flops]
+    incr trunk_nets
+    incr trunk_flops [llength $flops]
+}
+
+# Level-0 buffers and the clk_core port buffer
+set strong [$db findMaster BUFx24_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_0_* [$inst getName]]} {
+        $inst swapMaster $strong
+    }
+}
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster BUFx6f_ASAP7_75t_SL]
+    }
+}
+global_connect
+detailed_placement
+puts "trunk edits: $removed repeaters removed, $split_nets nets split over $clones driver copies, $trunk_flops flops on $trunk_nets trunk nets buffered"
+
+# ----------------------------------------------------------------------------
 # Divider and macros back on the trees
 # ----------------------------------------------------------------------------
 set root_net [[$core_mux findITerm Y] getNet]
@@ -514,23 +684,24 @@ set core_net [[[dict get $root_buffers core] findITerm Y] getNet]
 set gated [clock_sinks $core_net 1]
 set register_top ""
 foreach iterm [$core_net getITerms] {
-    if {[string match clkbuf_regs* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+    if {[regexp {^clkbuf_(regs|0_.*_regs$)} [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
         set register_top [$iterm getInst]
     }
 }
-if {$register_top ne ""} {
-    set ungated [clock_sinks [[$register_top findITerm Y] getNet]]
-    if {[mean_latency $gated] > [mean_latency $ungated]} {
-        pad_net [$core_net getName] [list [$register_top getName]/A] $ungated $gated core_regs
-    } else {
-        set gate_top {}
-        foreach iterm [$core_net getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getInst] ne $register_top} {
-                lappend gate_top [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            }
+if {$register_top eq ""} {
+    error "no register-tree buffer on [$core_net getName]: the gate and register trees cannot be balanced"
+}
+set ungated [clock_sinks [[$register_top findITerm Y] getNet]]
+if {[mean_latency $gated] > [mean_latency $ungated]} {
+    pad_net [$core_net getName] [list [$register_top getName]/A] $ungated $gated core_regs
+} else {
+    set gate_top {}
+    foreach iterm [$core_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $register_top} {
+            lappend gate_top [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }
-        pad_net [$core_net getName] $gate_top $gated $ungated core_gates
     }
+    pad_net [$core_net getName] $gate_top $gated $ungated core_gates
 }
 
 detailed_placement
