@@ -511,3 +511,14 @@ record of each run that decided something stands beside this file.
      - 0 at global route
      - 30,961 / 7,586 / 6,510 / 2,046 / 1,289 / 1,195 / 1,099 / 957 after passes 0 to 7
      - 
+   * - cts-12
+     - b61ffa8
+     - 45
+     - clock trees with the trunk edits (not routed); trials cts-12a to cts-12d on the tree stage alone
+     - 85,396
+     - +5.0
+     - 0.0
+     - +18.4 clk_core at FF; shift +24.0
+     - 
+     - 
+     - 
