@@ -11,7 +11,7 @@ cts-12 is the tree stage of the flow of the commit that adds the trunk
 edits to flow/cts.tcl, on place-9, the same placement as cts-11. It was
 run with ``make cts`` in a folder of its own (four threads, as the flow
 pins them) and was not routed. Three trials of the tree stage alone came
-before it (cts-12a to cts-12c, below) and one after it (cts-12d), each run from a copy of
+before it (cts-12a to cts-12c, below) and two after it (cts-12d, cts-12e), each run from a copy of
 flow/cts.tcl with one more edit. All figures here are from
 scripts/check_clocks.tcl in func mode on placement parasitics, the slow
 corner unless a row says otherwise.
@@ -178,6 +178,12 @@ buffers that the builder's wire repair added on the way back east
 builder (leaves of 12 sinks within 25 um, branches of 6 leaves, the root
 buffer driving the branches) was worse: clk_d2 skew 180.8 ps, clk_d4
 132.3 ps, since the sinks near the root mux came early and the root net
-was long. The divided trees need a structure that reaches both ends of
+was long. A second trial (cts-12e) added one hub buffer at the middle of
+the branch buffers (leaves of 16 sinks within 40 um, branches of 8
+leaves within 100 um; clk_d2: 34 leaf, 8 branch and 1 hub buffers): clk_d2
+went to 319.1 / 388.6 / 424.0 ps (skew 96.8 ps) and its crossings into
+clk_core to 114.0 ps, but clk_d4's sinks near the root mux came 130 ps
+before its others (skew 129.7 ps), and the builder's wire repair still
+set buffers on the long nets. The divided trees need a structure that reaches both ends of
 the die at one latency, about 100 ps shorter than clk_core's from the
 root buffer; this is the next step, before cts-12 is routed.
