@@ -125,6 +125,10 @@ foreach tree {d2 d4} {
         set buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] \
             -load_pins [list [$test_nand getName]/A] -buffer_cell BUFx2_ASAP7_75t_L -location $location \
             -buffer_name scan_delay_${tree}_$stages -net_name scan_delay_net_${tree}_$stages]]
+        # Supply pins are tied before the cell is kept from edits, since
+        # global_connect passes over dont_touch cells: signoff-9 found the
+        # nine cells of these chains with their supply pins on no net.
+        global_connect
         $buffer setDoNotTouch 1
         incr stages
         if {$stages == 1} {

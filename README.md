@@ -12,140 +12,125 @@ doc/design_review.rst. The RTL is frozen at commit ae42721.
 
 ![Layout of route-5 with flavour swaps and fill, final views of signoff-7](runs/cwm_layout.png)
 
-The design is not signed off. The last whole `signoff run` (signoff-7,
-both modes, both corners) ran on the routed database of route-5 with the
-flavour swaps of vt-4, taken to GDS, and ended SIGNOFF FAIL: 21 checks
-pass; drc, slack and rebuilt fail and routing, ir, lvs, clocks and
-electrical are open (runs/route-5.rst). drc failed only on a pending row
-that nothing broke any more, and rebuilt on the block abstract committed
-from the run before; with the row removed and the abstract of this run
-committed, `signoff run --only rebuilt,drc` on the same final views
-passed both (signoff-8). Each remaining miss stands in tb/pending with
-its figure.
+The design is not signed off. The last whole `signoff run` (signoff-9,
+both modes, both corners) ran on the routed database of route-9 (flow of
+commit 5e92498) with the flavour swaps of vt-5, taken to GDS, and ended
+SIGNOFF FAIL: @@VERDICT@@ Each remaining miss stands in tb/pending with
+its figure; the records are runs/route-7.rst (global route) and
+runs/route-9.rst (detailed route and sign-off).
 
-The flow changed after signoff-7 (commits 1a22a0d to 6f2dc8d, records in
-runs/route-6.rst): chains of buffers on scan_clk balance the divided trees
-against clk_core in shift mode (the worst shift-mode hold slack before
-repair went from -39.1 to -0.7 ps), a flop far from its clock buffer gets
-its own, electrical repair works to 30% under the slew limit, the code
-table's straps are 0.312 um wide, shift hold is repaired with 30 ps at the
-tree stage and the router may run 24 passes. Routing the long clock nets
-at double width was tried and given up (the kit allows rectangles only),
-and the content stamps, which had missed the settings of three sections,
-were mended. This flow's first runs reached the detailed route with no
-global-route overflow, but the router did not converge: route-6b left 14,024 markers
-after its third pass and route-7 (shift margin 25 ps) 3,684 after its
-eighth, piled at the mouths of the map and store pin channels. The
-markers grew with the cell count in the band under the macros (10,505 cells
-in route-5, 11,661 in route-7), which the 30% slew margin had filled with
-about 1,170 more buffers (runs/route-7.rst). The flow of commit 5e92498
-repairs hold with the kit's delay cells (HB1xp67 to HB4xp67) instead of
-BUFx2 chains and mends slew to 15% under the limit: on the same tree,
-86,148 instances and 10,001 cells in the band at global route, with setup
-met there (+3.4 ps). Its first run (route-9) was still taking markers
-off in the router when this was written: 30,961 / 7,586 / 6,510 / 2,046 / 1,289
-markers after passes 0 to 4 (route-5: 30,194 / 6,631 / 4,777 / 619 /
-347). None of these runs was signed off, so the figures below are still
-those of signoff-7.
+The flow of commit 5e92498 against signoff-7's (commit 2f887f9): chains
+of buffers on scan_clk balance the divided trees against clk_core in
+shift mode, a flop far from its clock buffer gets its own, hold is
+repaired with the kit's delay cells (HB1xp67 to HB4xp67, freed for hold
+repair alone) instead of BUFx2 chains, electrical repair works to 15%
+under the slew limit, shift hold is repaired with 25 ps at the tree
+stage, the code table's straps are 0.312 um wide and the router may run
+24 passes. Between the two, route-6b to route-8 did not converge in the
+router: the markers grew with the cell count in the band under the maps,
+which a 30% slew margin and BUFx2 hold chains had filled
+(runs/route-7.rst). route-9 (10,001 cells in that band, against 10,505
+in route-5) ended its 24 passes with 6 markers on M2 at the map 1 and
+map 2 channel mouths.
+
+The flow at the head of the repository adds trunk edits to the tree stage
+(commit b61ffa8, runs/cts-12.rst): the builder's fanout-1 repeaters are
+taken out, long or crowded tree nets are split among copies of their
+driver, flops on trunk nets get a buffer, and the level-0 and port
+buffers are larger. On placement parasitics this took clk_core's
+insertion from 329.0 / 366.9 / 405.2 ps (min, mean, max; cts-11) to
+290.2 / 318.1 / 347.7 ps and the clock pin slew from 142.1 to 43.0 ps,
+but the clk_d2 crossings into clk_core from 93.1 to 150.0 ps, since the
+divided trees did not get faster. cts-12 has not been routed; the
+figures below are signoff-9's, on the flow of 5e92498.
 
 ## Targets and results
 
-Layout and sign-off figures come from run signoff-7 (flow of commit
-2f887f9, RTL of ae42721): the routed database of route-5 (place-8, cts-6),
-flavour swaps (vt-4), fill, GDS and views, timed by `signoff run` on
-parasitics extracted from the final layout, one corner at a time. Clock
-and crossing figures come from the own checks on the same final views.
+Layout and sign-off figures come from run signoff-9 (flow of commit
+5e92498, RTL of ae42721): the routed database of route-9 (place-9,
+cts-11), flavour swaps (vt-5), fill, GDS and views, timed by `signoff run`
+on parasitics extracted from the final layout, one corner at a time.
+Clock and crossing figures come from the own checks on the same final
+views. signoff-7's figures (route-5) are given beside them where they
+moved.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz | setup met in both modes at every corner (worst +9.6 ps) | signoff-7 |
-| hold | met at FF in both modes | func met; shift -8.5 ps at FF (7 of 45,841 endpoints) (miss); shift output met | signoff-7 |
-| insertion delay | 350 ps clk_core, 420 ps divided | 435.8 / 411.9 / 367.1 ps max at SS (miss for clk_core) | signoff-7, check-clocks |
-| skew | 80 ps in each domain and at crossings | clk_core 92.0 ps at FF (miss), clk_d2 49.3, clk_d4 38.9; crossings clk_core and clk_d4 85.5 ps at FF (miss), clk_core and clk_d2 57.8 | signoff-7, check-clocks, crossings |
-| port skew | 50 ps from the port registers' mean | one clk_core port register 65.9 ps at FF (miss) | signoff-7 |
-| clock slew | SDC limit 150 ps; 60 ps at clock pins at TT (sign-off) | tree 233.5 ps at FF (miss); 1 clock pin at 151.4 ps at TT (miss) | signoff-7 |
-| electrical | Liberty and SDC limits | fanout and capacitance met; 609 pins over 150 ps at SS (worst 213.4 ps), 46 at FF (miss) | signoff-7 |
-| mapper throughput | 1,000 cells per 1,000 busy cycles | 1,000 | signoff-7, bench |
-| stuffing at full cell load | reported | 0.506 of payload bytes | signoff-7, bench |
-| bench | every run passes | 16 of 16 items | signoff-7 |
-| coverage | 90% of lines and branches | pass (3 of 3 items) | signoff-7 |
-| mutants | 26 of 30, and 14 of 20 in control logic | pass (2 of 2 items) | signoff-7 |
-| gate-level bench | synthesised and final netlist | pass (24 of 24 items) | signoff-7 |
-| equivalence | final netlist equal to the synthesised one and the RTL | pass (equiv 6 of 6, rtl 6 of 6) | signoff-7 |
-| crossings | every crossing listed | pass (5 of 5 items) | signoff-7 |
-| cells | about 50,000 | 60,377 after synthesis (size check passes at 1.5 times the plan); 94,155 routed | signoff-7, route-5 |
-| SLVT share | at most 32% of cells | 4.7% | signoff-7, check-cells |
-| starting utilization | 52% | 52.00% (58% after the trees, 59% routed) | place-8, cts-6, route-5 |
+| clock | 1.0 GHz | setup met in both modes at every corner (worst +15.9 ps, func SS; signoff-7 +9.6) | signoff-9 |
+| hold | met at FF in both modes | func met (+1.9 ps at FF); shift -0.9 ps at FF on 2 of 45,835 endpoints (miss; signoff-7 -8.5 ps on 7) | signoff-9 |
+| insertion delay | 350 ps clk_core, 420 ps divided | 418.5 / 438.7 / 391.6 ps max at SS (miss for clk_core and clk_d2; signoff-7 435.8 / 411.9 / 367.1) | signoff-9, check-clocks |
+| skew | 80 ps in each domain and at crossings | clk_core 91.4 ps at SS (miss), clk_d2 88.4 ps at SS (miss), clk_d4 57.4; crossings clk_core and clk_d4 87.5 ps at FF (miss), clk_core and clk_d2 65.4 | signoff-9, check-clocks, crossings |
+| port skew | 50 ps from the port registers' mean | met (signoff-7: one register 65.9 ps) | signoff-9 |
+| clock slew | SDC limit 150 ps; 60 ps at clock pins at TT (sign-off) | tree 210.3 ps at FF at the frame buffer's clock buffer (miss); 5 clock pins over 60 ps at TT, worst 111.8 ps (miss) | signoff-9, check-clocks |
+| electrical | Liberty and SDC limits | fanout and capacitance met; 170 pins over 150 ps at SS (worst 237.3 ps), 41 at TT, 38 at FF (miss; signoff-7 609 at SS) | signoff-9 |
+| mapper throughput | 1,000 cells per 1,000 busy cycles | @@THROUGHPUT@@ | signoff-9, bench |
+| stuffing at full cell load | reported | @@STUFFING@@ | signoff-9, bench |
+| bench | every run passes | 16 of 16 items | signoff-9 |
+| coverage | 90% of lines and branches | pass (3 of 3 items) | signoff-9 |
+| mutants | 26 of 30, and 14 of 20 in control logic | @@MUTANTS@@ | signoff-9 |
+| gate-level bench | synthesised and final netlist | pass (24 of 24 items) | signoff-9 |
+| equivalence | final netlist equal to the synthesised one and the RTL | pass (equiv 6 of 6) | signoff-9 |
+| crossings | every crossing listed | pass (5 of 5 items) | signoff-9 |
+| cells | about 50,000 | 60,377 after synthesis (size check passes at 1.5 times the plan); 86,148 routed (route-5: 94,155) | signoff-9, route-9 |
+| SLVT share | at most 32% of cells | 5.3% | signoff-9, check-cells |
+| starting utilization | 52% | 52.00% (58% after the trees, 58.9% final) | place-9, cts-11, signoff-9 |
 | outline | 4:1, long side east-west | die 474.93 x 122.04 um | floorplan |
-| routing | no overflow, no violation | global route 0 overflow; 2 rule markers on M3 beside VDD (1 short), at the map 1 and map 2 channel mouths (miss) | route-5, signoff-7 |
-| DRC and LVS | clean | DRC clean in the sampled windows; LVS 1 shorted group, VDD to one signal net (miss) | signoff-7, signoff-8 |
-| static IR drop | 3% per rail | VDD 3.44% at the code-table macro's pin (miss) | signoff-7 |
-| power | reported | 75.2 mW on the simulated workload | signoff-7 |
+| routing | no overflow, no violation | global route 0 overflow; 6 router markers on M2 at the map 1 and map 2 channel mouths, 2 of them shorts (miss); @@ROUTING@@ | route-9, signoff-9 |
+| DRC and LVS | clean | @@DRC@@; LVS 2 shorts between signal nets, the router's two short markers (miss) | signoff-9 |
+| power grid and static IR drop | every supply pin on its net; 3% per rail | 18 supply pins of the 9 scan-clock delay cells on no net (miss), so the IR drop was not computed (signoff-7: 3.44%) | signoff-9 |
+| power | reported | @@POWER@@ | signoff-9 |
 | divider phase (R9) | both divided clocks in phase within two core cycles of sync | both rise on core edge 2, in phase and with the phase moved by 1 to 3 edges | sync-sim, RTL and netlist |
-| scan shift | every chain shifts | 16 chains, 13,890 flops, lengths and polarity as traced, on the final netlist | signoff-7, scan-sim |
+| scan shift | every chain shifts | 16 chains, 13,890 flops, lengths and polarity as traced, on the final netlist | signoff-9, scan-sim |
 | control outputs after reset | none unknown | none unknown, RTL and netlist | xcheck-sim |
-
-Against signoff-5 (route-4), route-5 cut the router's markers from 241 to
-2 and sign-off's from 238 to 2, LVS shorts from 36 to 1 and DRC markers in
-the sampled windows from 23 to none; func-mode hold and the shift output
-now meet, shift-mode hold went from -20.6 ps (226 endpoints) to -8.5 ps
-(7), the code table's drop from 4.07% to 3.44%, clk_core insertion from
-444.8 to 435.8 ps and its skew from 107.4 to 92.0 ps. The price is about
-21,200 hold buffers before routing, against 10,300 (94,155 cells against
-79,803) and more slew
-misses at SS (609 pins against 520).
 
 ## Closed and open
 
 Closed: the specification, the reference model with its tests, the RTL of
 every unit (frozen), the self-checking testbench with every mutant caught,
 the func and shift constraints, the flow from RTL to GDS with the hand-off
-views, whole sign-off runs (signoff-1, 4, 5 and 7) with the passing checks
-listed above, zero global-route overflow, setup in both modes, func-mode
-hold, DRC in the sampled windows, the three own simulations, and the own
-cell check.
+views, whole sign-off runs (signoff-1, 4, 5, 7 and 9) with the passing
+checks listed above, zero global-route overflow, setup in both modes,
+func-mode hold, port skew, the three own simulations, and the own cell
+check.
 
 Open:
 
-- Routing and LVS: route-5 left 2 markers on M3 beside VDD at the mouths
-  of the map 1 and map 2 pin channels, one of them a short of a signal
-  net to VDD (runs/route-5.rst). The router ended its twelfth pass there;
-  its last passes took under 2 minutes each, so more passes are cheap.
-  This OpenROAD's detailed router does not route incrementally on a
-  database read from disk (eco-4 rerouted the whole die), so no repair
-  after the routing stage is made. The flow after signoff-7 has not yet
-  routed clean: route-7 was stopped with 3,684 markers after eight passes,
-  and the router's markers grew with the cell count in the band under
-  the maps (10,505 cells in route-5, 11,661 in route-7; runs/route-7.rst).
-  route-9, on the flow of commit 5e92498 (10,001 cells there), left 957
-  markers after pass 7 and had not finished when this was written.
-- Hold in shift mode: -8.5 ps at FF on 7 endpoints in signoff-7, capture
-  paths from clk_d2 registers into clk_core registers, which scan_clk
-  clocked 136 ps apart at FF on the worst pair. The current flow balances the trees on
-  scan_clk. With 30 ps of shift margin at the tree stage the repair took
-  10,634 buffers, most endpoints within it being scan links inside one
-  tree; the flow now repairs with 25 ps (5,159 buffers at the tree
-  stage, cts-9). It has not been signed off yet.
-- The clock tree: clk_core insertion (435.8 ps at SS), skew (92.0 ps),
-  crossings to clk_d4 (85.5 ps), one port register (65.9 ps from the mean),
-  tree slew (233.5 ps at the inputs of leaf buffers on level-4 nets) and
-  one clock pin at 151.4 ps at TT (the clk_d4 reset synchroniser's first
-  stage) are over their limits. The level-4 nets carry 10 to 21 leaf
-  buffers over 50 to 157 um (cts-4).
-- Slew: 609 pins over 150 ps at SS in signoff-7, most of them inputs on
-  long nets driven by repair buffers from placement, and leaf clock-buffer
-  inputs on the longest tree nets. Electrical repair worked to 30% under
-  the limit in route-6 and route-7, which crowded the band under the maps
-  where the router did not converge; it now works to 15% (not yet signed
-  off, so whether 15% meets the limit is open). The tree nets are open,
-  since the double-width rule that was to halve their resistance broke the kit's
-  rectangles-only rule (route-6).
-- Static IR drop on VDD is 3.44% at the code-table macro's supply pin on
-  the north edge, over 3%, against an average drop of 1.4 mV (0.2%). The
-  solver feeds the macro's current in at one node, so the straps and vias
-  beside that node decide the figure; the macro's own M5 straps (13 a net,
-  against 2) took it from 4.07%, and the current flow makes them 0.312 um
-  wide instead of 0.12 um (not yet signed off).
+- Routing and LVS: route-9 left 6 markers on M2 after its 24 passes, two
+  shorts between signal nets at map 2's channel mouth (x = 402.1 um) and
+  four end-of-line markers at map 1's (x = 364.9 um); LVS finds the two
+  shorts (runs/route-9.rst). The router took 22 of its 24 passes to go
+  from 30,961 markers to 7, and its last passes changed little. This
+  OpenROAD's detailed router does not route incrementally on a database
+  read from disk (eco-4 rerouted the whole die), so no repair after the
+  routing stage is made. The band under the stores and maps (34 um of
+  rows under 233 um of macros, every channel net leaving through it) is
+  where the markers gather.
+- Power grid and IR drop: the nine BUFx2 cells of the scan-clock delay
+  chains (flow/cts_shift_balance.tcl) were set dont_touch before their
+  supply pins were tied, and global_connect passes over dont_touch cells,
+  so signoff-9 found 18 supply pins on no net and could not compute the
+  static IR drop. The flow now ties them before it keeps them from edits;
+  not yet run. signoff-7's drop was 3.44% at the code-table macro's
+  supply pin, over 3%, with the macro's straps at 0.12 um; the current
+  flow makes them 0.312 um wide, which signoff-9 could not measure.
+- Hold in shift mode: -0.9 ps at FF on 2 endpoints (the worst a clk_d2 ingress
+  register into a frame-buffer write-word register), against -8.5 ps
+  on 7 in signoff-7, after the scan-clock balance chains and a 25 ps
+  margin at the tree stage.
+- The clock tree: clk_core insertion 418.5 ps at SS (350), skew 91.4 ps
+  (80), clk_d2 insertion 438.7 ps (420) and skew 88.4 ps, crossings of
+  clk_core and clk_d4 87.5 ps at FF (80), tree slew 210.3 ps at the frame
+  buffer macro's clock buffer, whose input net runs 80 um from the
+  nearest leaf buffer's feed, and five clock pins over 60 ps at TT (worst
+  111.8 ps, the clk_d4 reset synchroniser's first stage). The trunk edits
+  of commit b61ffa8 take clk_core to 347.7 ps max on placement
+  parasitics (runs/cts-12.rst), not yet routed; the divided trees are
+  about 100 ps behind clk_core at their root buffers and as deep as
+  clk_core's tree, and need a structure of their own before cts-12 is
+  routed.
+- Slew: 170 pins over 150 ps at SS in signoff-9 (609 in signoff-7, with
+  the repair's margin then at 30%; now 15%), worst 237.3 ps at a
+  placement repair buffer's input.
 - The cell count is 21% above the planned 50,000 already after synthesis
   at the smallest encoder width.
 - The frame buffer is built with an abstract whose signal pins are on M5
