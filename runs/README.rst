@@ -503,13 +503,46 @@ record of each run that decided something stands beside this file.
    * - route-9
      - 5e92498 (tree stage at three threads)
      - 45
-     - detailed route on cts-11 (in pass 8 when recorded)
+     - detailed route on cts-11, 24 passes (run again from its global route)
      - 86,148 at global route
      - +3.4 at global route after repair
      - 0.0
      - +15.0 at FF at global route (clk_core)
      - 0 at global route
-     - 30,961 / 7,586 / 6,510 / 2,046 / 1,289 / 1,195 / 1,099 / 957 after passes 0 to 7
+     - 30,961 after pass 0, 957 after pass 7, 6 after pass 23
+     - 32,720 (design area)
+   * - vt-5
+     - 5e92498
+     - 45
+     - flavour swaps on route-9 (155 cells)
+     - 86,148
+     - 
+     - 
+     - 
+     - 
+     - as route-9
+     - 
+   * - signoff-9
+     - 5e92498
+     - 45
+     - route-9 with vt-5 to GDS, whole sign-off run
+     - 86,148
+     - +15.9, sign-off
+     - 0.0
+     - func met, -0.9 shift at FF (2), sign-off
+     - 
+     - routing 6, DRC none (sampled), LVS 2 shorts
+     - 12,366
+   * - signoff-10
+     - 5e92498 (abstract of signoff-9)
+     - 45
+     - rebuilt, grid and clocks only, on the final views of signoff-9
+     - 86,148
+     - 
+     - 
+     - 
+     - 
+     - 
      - 
    * - cts-12
      - b61ffa8

@@ -10,13 +10,21 @@ ten SRAM macros. The specification is doc/plan.rst, the ports and unit
 interfaces are in doc/interface.rst, and the review findings are in
 doc/design_review.rst. The RTL is frozen at commit ae42721.
 
-![Layout of route-5 with flavour swaps and fill, final views of signoff-7](runs/cwm_layout.png)
+![Layout of route-9 with flavour swaps and fill, final views of signoff-9](runs/cwm_layout.png)
 
 The design is not signed off. The last whole `signoff run` (signoff-9,
 both modes, both corners) ran on the routed database of route-9 (flow of
 commit 5e92498) with the flavour swaps of vt-5, taken to GDS, and ended
-SIGNOFF FAIL: @@VERDICT@@ Each remaining miss stands in tb/pending with
-its figure; the records are runs/route-7.rst (global route) and
+SIGNOFF FAIL: 21 checks pass; grid, ir, clocks and rebuilt fail and
+routing, lvs, slack and electrical are open. grid and ir fail on the
+supply pins of nine scan-clock delay cells, which the flow left on no net,
+so the IR drop was not computed; clocks failed only on a pending row that
+nothing broke any more (port skew), and rebuilt on the block abstract
+committed from signoff-7. With the row removed and this run's abstract
+committed, `signoff run --only rebuilt,grid,clocks` on the same final
+views (signoff-10) passed rebuilt and left grid and clocks open on their
+pending rows (the supply pins above; 5 clock pins over 60 ps at TT). Each
+remaining miss stands in tb/pending with its figure; the records are runs/route-7.rst (global route) and
 runs/route-9.rst (detailed route and sign-off).
 
 The flow of commit 5e92498 against signoff-7's (commit 2f887f9): chains
@@ -63,22 +71,22 @@ moved.
 | port skew | 50 ps from the port registers' mean | met (signoff-7: one register 65.9 ps) | signoff-9 |
 | clock slew | SDC limit 150 ps; 60 ps at clock pins at TT (sign-off) | tree 210.3 ps at FF at the frame buffer's clock buffer (miss); 5 clock pins over 60 ps at TT, worst 111.8 ps (miss) | signoff-9, check-clocks |
 | electrical | Liberty and SDC limits | fanout and capacitance met; 170 pins over 150 ps at SS (worst 237.3 ps), 41 at TT, 38 at FF (miss; signoff-7 609 at SS) | signoff-9 |
-| mapper throughput | 1,000 cells per 1,000 busy cycles | @@THROUGHPUT@@ | signoff-9, bench |
-| stuffing at full cell load | reported | @@STUFFING@@ | signoff-9, bench |
+| mapper throughput | 1,000 cells per 1,000 busy cycles | 1,000 | signoff-9, bench |
+| stuffing at full cell load | reported | 0.506 of payload bytes | signoff-9, bench |
 | bench | every run passes | 16 of 16 items | signoff-9 |
 | coverage | 90% of lines and branches | pass (3 of 3 items) | signoff-9 |
-| mutants | 26 of 30, and 14 of 20 in control logic | @@MUTANTS@@ | signoff-9 |
+| mutants | 26 of 30, and 14 of 20 in control logic | pass (2 of 2 items) | signoff-9 |
 | gate-level bench | synthesised and final netlist | pass (24 of 24 items) | signoff-9 |
-| equivalence | final netlist equal to the synthesised one and the RTL | pass (equiv 6 of 6) | signoff-9 |
+| equivalence | final netlist equal to the synthesised one and the RTL | pass (equiv 6 of 6, rtl 6 of 6) | signoff-9 |
 | crossings | every crossing listed | pass (5 of 5 items) | signoff-9 |
 | cells | about 50,000 | 60,377 after synthesis (size check passes at 1.5 times the plan); 86,148 routed (route-5: 94,155) | signoff-9, route-9 |
 | SLVT share | at most 32% of cells | 5.3% | signoff-9, check-cells |
 | starting utilization | 52% | 52.00% (58% after the trees, 58.9% final) | place-9, cts-11, signoff-9 |
 | outline | 4:1, long side east-west | die 474.93 x 122.04 um | floorplan |
-| routing | no overflow, no violation | global route 0 overflow; 6 router markers on M2 at the map 1 and map 2 channel mouths, 2 of them shorts (miss); @@ROUTING@@ | route-9, signoff-9 |
-| DRC and LVS | clean | @@DRC@@; LVS 2 shorts between signal nets, the router's two short markers (miss) | signoff-9 |
+| routing | no overflow, no violation | global route 0 overflow; 6 router markers on M2 at the map 1 and map 2 channel mouths, 2 of them shorts (miss); sign-off finds the same 6 | route-9, signoff-9 |
+| DRC and LVS | clean | DRC clean in the sampled windows (125 of 624); LVS 2 shorts between signal nets, the router's two short markers (miss) | signoff-9 |
 | power grid and static IR drop | every supply pin on its net; 3% per rail | 18 supply pins of the 9 scan-clock delay cells on no net (miss), so the IR drop was not computed (signoff-7: 3.44%) | signoff-9 |
-| power | reported | @@POWER@@ | signoff-9 |
+| power | reported | 75.2 mW on the simulated workload | signoff-9 |
 | divider phase (R9) | both divided clocks in phase within two core cycles of sync | both rise on core edge 2, in phase and with the phase moved by 1 to 3 edges | sync-sim, RTL and netlist |
 | scan shift | every chain shifts | 16 chains, 13,890 flops, lengths and polarity as traced, on the final netlist | signoff-9, scan-sim |
 | control outputs after reset | none unknown | none unknown, RTL and netlist | xcheck-sim |
