@@ -8,6 +8,7 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/reload_sdc.tcl
 set_thread_count $threads
 
 set database $::env(CHECK_ODB)
@@ -75,6 +76,9 @@ if {[info exists ::env(CHECK_SPEF)]} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
+# The port budgets take their reference pins from the clock arrivals when
+# the SDC is read, so it is read again with the parasitics in.
+reload_sdc constraints/cwm_$mode.sdc
 puts "CHECK $database, mode $mode, corner $corner, parasitics $parasitics"
 
 # Arrivals are read from the timing graph, which this brings up to date.

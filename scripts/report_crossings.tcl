@@ -7,6 +7,7 @@
 
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/reload_sdc.tcl
 set_thread_count $threads
 
 set database   $::env(CHECK_ODB)
@@ -61,6 +62,9 @@ if {[info exists ::env(CHECK_SPEF)]} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
+# The port budgets take their reference pins from the clock arrivals when
+# the SDC is read, so it is read again with the parasitics in.
+reload_sdc $sdc
 puts "CHECK $database, mode func, corner $corner, parasitics $parasitics"
 
 report_worst_slack -max -digits 1
