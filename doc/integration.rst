@@ -203,12 +203,9 @@ these views are estimates until the production memories replace them.
 
 The block's supply pins are its M7 straps. They run north-south over the
 whole core, 0.544 um wide, and the first of them is a VSS strap 2.0 um
-inside the core's west edge (centred 4.16 um from the block's west edge). In
-the abstract delivered at RTL freeze, a VSS strap stands every 10.8 um and a
-VDD strap 5.4 um east of each, 44 VSS and 43 VDD pins. The layout that the
-flow now builds has a strap of each net every 5.4 um, with a VDD strap
-2.7 um east of each VSS strap, 87 pins of each net, and the abstract that
-``make views`` writes from it carries these pins. The chip feeds them from
+inside the core's west edge (centred 4.16 um from the block's west edge). A
+VSS strap stands every 5.4 um and a VDD strap 2.7 um east of each, 87 pins
+of each net, in the layout and in the delivered abstract. The chip feeds them from
 M8 straps that alternate between VDD and VSS every 20 um, and the IR-drop
 check takes the crossings with the 87 pins of each net as its feed points
 (Mangaia-CWM specification, section 12.4). The macros draw 26.5 mW by the

@@ -1020,22 +1020,22 @@ sizes are derived below.
 
    * - quantity
      - value
-   * - standard cells (60,386 cells)
-     - 8,546 um2
+   * - standard cells (60,401 cells)
+     - 8,569 um2
    * - macros
      - 20,265 um2
    * - core target, (cells + macros) / 0.52
-     - 55,405 um2
+     - 55,449 um2
    * - core height, 436 rows
      - 117.72 um
-   * - core width, 8,716 sites
-     - 470.66 um
+   * - core width, 8,723 sites
+     - 471.04 um
    * - core utilization
      - 52.00%
    * - core margin on each side
      - 2.16 um
    * - die
-     - 474.98 x 122.04 um
+     - 475.36 x 122.04 um
 
 12.2 Macros
 -----------
@@ -1157,15 +1157,11 @@ points, which gives 261 points on each net. The drop in the chip's
 own grid down to its M8 straps is the chip's share of the budget and is not
 counted here.
 
-Up to signoff-11 the M7 pins stood 10.8 um apart per net (43 VDD and 44
-VSS pins). The code table lies in the strip above the chip's last VDD
-strap, and its current ran down two M7 pins to that strap: signoff-11 read
-3.29% of drop at the table and at most 1.3% elsewhere. On the power-grid
-database with the macros' signoff-11 power and no cells, the solver read
-3.23% at a 10.8 um pitch and 2.24% at 5.4 um; the pins now stand every
-5.4 um per net. Global route used 3.7% of M7 (route-11), so the extra
-pins cost little routing room. The layout with these pins has not been
-routed yet.
+The M7 pins stand 5.4 um apart per net. The code table lies in the strip
+above the chip's last VDD strap, and its current runs down the M7 pins
+next to it to that strap. At a 10.8 um pitch (43 VDD and 44 VSS pins),
+signoff-11 read 3.29% of drop at the table, over the limit; at 5.4 um,
+signoff-16 reads 2.30% on VDD and 0.85% on VSS, both at the table.
 
 12.5 Clock trees and cells
 --------------------------
