@@ -314,9 +314,10 @@ module cwm_tb;
     int           table_group_address [2][GROUPS][MAX_ADDRESSES];
     int           table_in_use;
 
-    // table words and map rows whose packets were taken just before a core
-    // reset, by table and by queue and row
-    bit           table_reset_written [2];
+    // How each table's words were written, for its parity errors, and the
+    // map rows whose packets were taken just before a core reset, by queue
+    // and row
+    string        table_history [2];
     bit           map_reset_row [16][64];
     bit           cw_reset_rows [4];
 
@@ -1287,7 +1288,7 @@ module cwm_tb;
         if (failures != 0) begin
             error($sformatf("codeword of channel %0d (record %h) fails %0d LDPC parity bits, the first at %0d (table %s%s)",
                             channel, record, failures, first_failure, which == 0 ? "A" : "B",
-                            table_reset_written[which] ? ", whose words were written by packets each taken just before a core reset; a code-table word whose packet was taken must be used by every later codeword, specification section 10" : ""));
+                            table_history[which]));
         end
 
         // payload
@@ -1568,18 +1569,23 @@ module cwm_tb;
     // sent without the marker.
     task automatic send_frame_beats(input int channel, input int profile, input int length, input int kind,
                                     input bit drop_first, input bit drop_last, output int frame);
+        new_frame(channel, profile, length, kind, frame);
+        if (frame >= 0) begin
+            push_frame_beats(frame, 0, (length + 7) / 8, drop_first, drop_last);
+        end
+    endtask
+
+    // Registers a frame and its bytes, whose beats push_frame_beats sends.
+    task automatic new_frame(input int channel, input int profile, input int length, input int kind,
+                             output int frame);
         int queue;
-        int beats;
-        int bytes_field;
-        logic [63:0] data;
         if (frame_count >= FRAME_SLOTS || byte_count + length >= BYTE_SLOTS) begin
             error("the bench ran out of frame slots");
             frame = -1;
             return;
         end
         queue = channel * 4 + profile;
-        beats = (length + 7) / 8;
-        reserve_beats(beats);
+        reserve_beats((length + 7) / 8);
         frame = frame_count++;
         frame_queue[frame] = queue;
         frame_length[frame] = length;
@@ -1604,7 +1610,19 @@ module cwm_tb;
             end
             queue_words[queue] += (length + 3) / 4;
         end
-        for (int beat = 0; beat < beats; beat++) begin
+    endtask
+
+    // Beats first_beat up to, not including, end_beat of a frame
+    task automatic push_frame_beats(input int frame, input int first_beat, input int end_beat,
+                                    input bit drop_first, input bit drop_last);
+        int beats;
+        int length;
+        int bytes_field;
+        logic [63:0] data;
+        length = frame_length[frame];
+        beats = (length + 7) / 8;
+        reserve_beats(end_beat - first_beat);
+        for (int beat = first_beat; beat < end_beat; beat++) begin
             data = random_word();
             for (int k = 0; k < 8; k++) begin
                 if (8 * beat + k < length) begin
@@ -1612,8 +1630,8 @@ module cwm_tb;
                 end
             end
             bytes_field = beat == beats - 1 ? length - 8 * beat - 1 : random_below(8);
-            push_beat(data, bytes_field, channel, profile, beat == 0 && !drop_first, beat == beats - 1 && !drop_last,
-                      0, frame, -1);
+            push_beat(data, bytes_field, frame_queue[frame] / 4, frame_queue[frame] % 4,
+                      beat == 0 && !drop_first, beat == beats - 1 && !drop_last, 0, frame, -1);
         end
     endtask
 
@@ -2801,23 +2819,71 @@ module cwm_tb;
         wait_packet(packet);
     endtask
 
-    // Every channel is disabled and the encoder idle. Each word of table B
-    // and each row of map pattern 4 for profile 0 of channel 0 is written by
-    // a packet followed by a core reset, whose core_rst_n falls half a core
-    // cycle to three and a half after the packet's last beat. Every later
-    // codeword must use them.
-    task automatic write_across_core_resets();
+    // Words of table B whose packets find the encoder holding a flushed
+    // payload codeword, and the cycles from the last beat of that codeword's
+    // frame to the disable of its queue and to the table packet. The builder
+    // sends the codeword's last chunk 464 cycles after that beat and the
+    // flush follows 2 cycles later, and the encoder writes the last word at
+    // 495, so each packet's last beat lands between the two, 5 to 7 cycles
+    // after its offset.
+    localparam int FLUSHED_WORDS  [4] = '{5, 22, 41, 62};
+    localparam int FLUSHED_DELAY  [4] = '{100, 250, 400, 455};
+    localparam int FLUSHED_PACKET [4] = '{465, 470, 475, 480};
+
+    // Channel 1 is enabled, and an 1,800-byte frame to its profile 0 starts
+    // a payload codeword. The channel is disabled while the codeword is
+    // built, so the flush of the queue waits for the codeword's last chunk.
+    // A table packet then arrives while the encoder still holds the
+    // codeword, and a core reset follows it as in write_across_core_resets.
+    task automatic write_behind_flushed_codewords();
         int     packet;
+        int     frame;
         longint first_edge;
 
         ingress_idle_percent = 0;
+        for (int round = 0; round < 4; round++) begin
+            send_settings(1, 1, 4'b0001, 0);
+            send_frame_beats(1, 0, 1800, FRAME_REJECTED, 0, 0, frame);
+            while (frame_last_accept[frame] < 0) begin
+                @(negedge clk_core);
+            end
+            wait_until(frame_last_accept[frame] + FLUSHED_DELAY[round]);
+            disable_channel(1);
+            wait_until(frame_last_accept[frame] + FLUSHED_PACKET[round]);
+            wait_ingress_slot(first_edge);
+            send_table_word(FLUSHED_WORDS[round], table_b[FLUSHED_WORDS[round]], packet);
+            core_reset_after_packet(packet, first_edge, round);
+        end
+        ingress_idle_percent = 10;
+    endtask
+
+    // Every channel is disabled and the encoder idle. Each word of table B
+    // not written by write_behind_flushed_codewords and each row of map
+    // pattern 4 for profile 0 of channel 0 is written by a packet followed
+    // by a core reset, whose core_rst_n falls half a core cycle to three
+    // and a half after the packet's last beat. Every later codeword must use
+    // them.
+    task automatic write_across_core_resets();
+        int     packet;
+        longint first_edge;
+        bit     written;
+
+        ingress_idle_percent = 0;
         for (int address = 0; address < TABLE_WORDS; address++) begin
+            written = 0;
+            for (int round = 0; round < 4; round++) begin
+                written |= FLUSHED_WORDS[round] == address;
+            end
+            if (written) begin
+                continue;
+            end
             wait_ingress_slot(first_edge);
             send_table_word(address, table_b[address], packet);
             core_reset_after_packet(packet, first_edge, address % 4);
         end
         table_in_use = 1;
-        table_reset_written[1] = 1;
+        table_history[1] = $sformatf(", whose words were written by packets each taken just before a core reset, words %0d, %0d, %0d and %0d while the encoder held a payload codeword of a queue disabled and flushed meanwhile; a code-table word whose packet was taken must be used by every later codeword (specification sections 8.3 and 10)",
+                                     FLUSHED_WORDS[0], FLUSHED_WORDS[1], FLUSHED_WORDS[2], FLUSHED_WORDS[3]);
         for (int row = 0; row < PROFILE_ROWS; row++) begin
             wait_ingress_slot(first_edge);
             send_map_row(0, 0, row, pattern_rows[4 * 64 + row], packet);
@@ -2845,6 +2911,7 @@ module cwm_tb;
         setup_map(0, 0, 0);
         setup_map(0, 1, 2);
         setup_map(2, 3, 7);
+        write_behind_flushed_codewords();
         write_across_core_resets();
         pace_tight = 0;
         pace_first_slack = 2 * SUBCARRIERS + 1000;
@@ -3268,15 +3335,16 @@ module cwm_tb;
     // the codeword in the encoder. Channel 3 then runs out of codewords
     // inside a symbol, because the builder serves three other channels
     // first, and continues with a codeword of another profile. Last, each
-    // channel's profile 0 is disabled and enabled again while its codeword
-    // is built.
+    // channel's profile 0 is disabled while its codeword is built, with one
+    // frame open in the frame buffer and one held behind the builder's
+    // reads, and enabled again.
     task automatic run_disable();
         int     packet;
         int     first_end;
         int     second_end;
         longint release_edge;
 
-        watchdog_limit = 200000;
+        watchdog_limit = 260000;
         minimum_codewords = 8;
         bring_up();
         send_table(0, packet);
@@ -3369,12 +3437,14 @@ module cwm_tb;
         end
         expect_counters(0, 0, 0, 0, 0, 0, 0, 0);
 
-        // Queues disabled and enabled again while their codewords are
-        // built, in two batches of four rounds, one round on each channel.
-        // Dense maps on profile 0 let both codewords of a round fit in the
-        // channel's first symbol since it last became active. The four first
-        // symbols fall due within a few thousand cycles and are mapped one
-        // after another, so each batch waits for all of them to end.
+        // Queues disabled while their codewords are built, in three batches
+        // of four rounds, one round on each channel. In the first two the
+        // queue is enabled again while its flush is owed, in the third only
+        // after the flush. Dense maps on profile 0 let both codewords of a
+        // round fit in the channel's first symbol since it last became
+        // active. The four first symbols fall due within a few thousand
+        // cycles and are mapped one after another, so each batch waits for
+        // all of them to end.
         for (int channel = 0; channel < 4; channel++) begin
             disable_channel(channel);
         end
@@ -3384,9 +3454,9 @@ module cwm_tb;
         setup_map(2, 0, 4);
         setup_map(2, 1, 1);
         setup_map(3, 0, 4);
-        for (int batch = 0; batch < 2; batch++) begin
+        for (int batch = 0; batch < 3; batch++) begin
             for (int channel = 0; channel < 4; channel++) begin
-                requeue_round(channel, (channel + batch) % 4, batch == 0 ? 60 : 300);
+                requeue_round(channel, (channel + batch) % 4, REQUEUE_DELAY[batch], batch < 2);
                 wait_cycles(1000);
             end
             for (int channel = 0; channel < 4; channel++) begin
@@ -3397,32 +3467,57 @@ module cwm_tb;
                 disable_channel(channel);
             end
         end
-        expect_counters(0, 0, 0, 0, 0, 0, 0, 0);
+        for (int index = 0; index < counter_total; index++) begin
+            expect_counter_because(index, 0, "no frame of the requeue rounds is counted, since each passed the enable check at its first beat and a frame open when its queue is disabled is ended by the flush without a count (specification section 3.2)");
+        end
     endtask
 
+    // Cycles from the last beat of the frame that starts a round's codeword
+    // to the disable, by batch
+    localparam int REQUEUE_DELAY [3] = '{60, 300, 150};
+
     // The channel is enabled with profiles 0 and 1, both slots free, and
-    // an 1,800-byte frame to queue 0 of the channel starts a codeword. After
-    // the given delay a settings packet disables the queue in one of four
-    // ways, the next enables it again, and two frames follow. The flush
-    // waits for the codeword's last chunk, but only what the queue held when
-    // its enable fell goes with it.
-    task automatic requeue_round(input int channel, input int variant, input int delay);
+    // an 1,800-byte frame to queue 0 of the channel starts a codeword. The
+    // first beat of a second frame follows at once, so its words are written
+    // before the builder's reads take the frame-buffer port. After the given
+    // delay the second frame's last beat and a one-beat frame are taken,
+    // and their words wait behind the reads while a settings packet disables
+    // the queue in one of four ways. The flush waits for the codeword's last
+    // chunk. It finds the second frame open and ends it, and the one-beat
+    // frame reaches the frame buffer only after the flush. With early set
+    // the next packet enables the queue again at once, else only once the
+    // flush is done, 1,000 cycles after the first frame, because a codeword
+    // takes about 480. Two frames follow the enable.
+    task automatic requeue_round(input int channel, input int variant, input int delay, input bit early);
         int     frame;
+        int     open_frame;
+        int     held_frame;
         int     later;
+        int     idle_percent;
+        longint disabled_edge;
         longint enabled_edge;
         string  rule;
         send_settings(channel, 1, 4'b0011, 0);
+        idle_percent = ingress_idle_percent;
+        ingress_idle_percent = 0;
         send_frame_beats(channel, 0, 1800, FRAME_EXPECTED, 0, 0, frame);
+        new_frame(channel, 0, random_range(9, 16), FRAME_REJECTED, open_frame);
+        push_frame_beats(open_frame, 0, 1, 0, 0);
         while (frame_last_accept[frame] < 0) begin
             @(negedge clk_core);
         end
+
+        // disable behind the held beats
         wait_until(frame_last_accept[frame] + delay);
+        push_frame_beats(open_frame, 1, 2, 0, 0);
+        send_frame_beats(channel, 0, random_range(1, 8), early ? FRAME_EXPECTED : FRAME_REJECTED, 0, 0, held_frame);
         case (variant)
             0:       send_settings(channel, 1, 4'b0010, 0);
             1:       send_settings(channel, 0, 4'b0011, 0);
             2:       send_settings(channel, 0, 4'b0010, 0);
             default: send_settings(channel, 1, 4'b0000, 0);
         endcase
+        disabled_edge = packet_last_accept[packet_count - 1];
         if (chan_enabled[channel]) begin
             // The codeword goes on to its slot with the frame's first 1,779
             // bytes, and the rest of the frame is flushed.
@@ -3430,13 +3525,27 @@ module cwm_tb;
             frame_length[frame] = PAYLOAD_BYTES;
         end
         else begin
-            push_marker(MARK_FRAMES_LOST, 16'hF << (4 * channel));
+            push_marker_at(MARK_FRAMES_LOST, 16'hF << (4 * channel), frame_first_accept[held_frame]);
+        end
+
+        // enable again and send two frames
+        if (!early) begin
+            wait_until(frame_last_accept[frame] + 1000);
         end
         send_settings(channel, 1, 4'b0011, 0);
         enabled_edge = packet_last_accept[packet_count - 1];
+        ingress_idle_percent = idle_percent;
+        if (early) begin
+            frame_rule[held_frame] = $sformatf("its first beat was taken at core edge %0d, before queue %0d was disabled at %0d, and its words reached the frame buffer only after the flush that the codeword being built delayed, so it is taken as the enables stand then, enabled again at %0d (specification section 4.4); the frame open in the frame buffer when the enable fell is ended by the flush and may not come ahead of it (section 3.2)",
+                                               frame_first_accept[held_frame], channel * 4, disabled_edge, enabled_edge);
+            rule = $sformatf("sent after queue %0d was disabled at core edge %0d and enabled again at %0d while its codeword was built; only what the queue held when its enable fell is flushed (specification section 4.4)",
+                             channel * 4, disabled_edge, enabled_edge);
+        end
+        else begin
+            rule = $sformatf("sent after queue %0d, disabled at core edge %0d, was enabled again at %0d after its delayed flush; neither the frame that was open in the frame buffer when the enable fell (specification section 3.2) nor the one-beat frame whose words reached the frame buffer after the flush, with the queue still disabled (section 4.4), may come ahead of it",
+                             channel * 4, disabled_edge, enabled_edge);
+        end
         wait_until(enabled_edge + 4);
-        rule = $sformatf("sent after queue %0d was disabled and enabled again at core edge %0d while its codeword was built; only what the queue held when its enable fell is flushed, specification section 4.4",
-                         channel * 4, enabled_edge);
         send_frame_beats(channel, 0, 200, FRAME_EXPECTED, 0, 0, later);
         frame_rule[later] = rule;
         send_frame_beats(channel, 0, random_range(300, 1200), FRAME_EXPECTED, 0, 0, later);
@@ -3742,8 +3851,8 @@ module cwm_tb;
         last_open_seq = -1;
         event_count = 0;
         table_in_use = 0;
-        table_reset_written[0] = 0;
-        table_reset_written[1] = 0;
+        table_history[0] = "";
+        table_history[1] = "";
         for (int queue = 0; queue < 16; queue++) begin
             for (int row = 0; row < 64; row++) begin
                 map_reset_row[queue][row] = 0;
