@@ -133,13 +133,42 @@ later.
 Not checked
 ===========
 
-- A frame whose first beat is taken before its queue is disabled, but none
-  of whose words reach the frame buffer before the flush, is read from the
-  RTL to be taken as the enables stand after the flush (specification,
-  section 4.4); no test forces this case.
-- In the requeue rounds the second frame is open when the flush comes in
-  some rounds only.
-- The fault-2 case in which the encoder holds a flushed payload codeword
-  is not covered.
-- Gate-level simulation, equivalence and timing of the repaired RTL come
-  with its layout (place-18 and on).
+The bench now forces the three cases of the repairs that no test forced
+at first (commit a292337):
+
+- In every requeue round of ``disable`` a one-beat frame is taken before
+  its queue is disabled, and none of its words reach the frame buffer
+  before the delayed flush. It is taken as the enables stand after the
+  flush (specification, section 4.4), so it must be carried in the eight
+  rounds that enable the queue again before the flush and is not carried
+  in the four that enable it only after. It is never counted.
+- In every requeue round a second frame is open in the frame buffer when
+  the delayed flush comes. It must be ended by the flush without a count,
+  and the frames behind it must be carried.
+- In ``reset_core`` four words of table B arrive while the encoder holds
+  a payload codeword of a queue that was disabled and then flushed, each
+  followed by a core reset, and every later codeword must carry their
+  LDPC parity.
+
+Each of these checks fails on a local copy of the RTL with one behaviour
+changed (a flush that leaves the open frame open, no hold of the entries
+of a queue whose flush is owed, a frame taken into a disabled queue after
+the flush, a waiting table request dropped by a core reset). The bench
+before these tests passed three of those copies, all but the one without
+the hold. With the tests, ``signoff run signoff/cwm.toml --only
+lock,design,bench,coverage,mutants`` passes (lines 99.665 %, branches
+99.015 %, mutants 30 of 30 and 20 of 20 caught), and the ``disable`` and
+``reset_core`` runs take 203,963 and 76,911 cycles instead of 166,359
+and 73,159.
+
+The bench sees only the ports, so it cannot show that a round meets its
+case. The rounds are timed for the repaired RTL, and signals probed in a
+build outside the bench showed every case met: each of the 12 flushes
+found the second frame open, each one-beat frame reached the frame buffer
+after its flush, and each table packet arrived between the flush and the
+codeword's last word. A change of the design's latencies can move a round
+off its case without a failure.
+
+Gate-level simulation, equivalence and timing of the repaired RTL ran
+with its layout in signoff-16 (runs/signoff-16.rst), with the bench as it
+stood before these tests.
