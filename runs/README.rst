@@ -852,3 +852,36 @@ record of each run that decided something stands beside this file.
      - 0 at global route
      - 0 router markers after pass 16
      - 32,601 routed (59% utilization)
+   * - signoff-16
+     - 918e2a9 (RTL of 6438124)
+     - 45
+     - route-13 with vt-7 to GDS, views and whole sign-off run; SIGNOFF FAIL on stale pending rows and the old abstract only; runs/signoff-16.rst
+     - 84,977
+     - +14.0, sign-off
+     - 0.0
+     - +6.6 at FF in both modes, sign-off
+     - 0 at global route
+     - 0 (routing, DRC in 125 of 624 windows, LVS)
+     - 12,246 in standard cells, 20,265 in macros (58.6% utilization)
+   * - cts-20a to d
+     - 918e2a9 with leaf and gate-group sizes changed
+     - 45
+     - make cts on place-18 in folders of their own; cts-20d committed (2e30832); runs/cts-20.rst
+     - 
+     - +4.7 after the func repair (cts-20d)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-17, 17r
+     - f251df2 (pending rows renewed, abstract redelivered)
+     - 45
+     - own checks and whole sign-off run again on signoff-16's final views; routing killed for memory in it, passed alone (17r); runs/signoff-16.rst
+     - 84,977
+     - +14.0, sign-off
+     - 0.0
+     - +6.6 at FF in both modes, sign-off
+     - 
+     - 0
+     - 
