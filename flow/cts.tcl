@@ -237,20 +237,27 @@ foreach inst [$block getInsts] {
 # Clock tree synthesis
 # ----------------------------------------------------------------------------
 # SLVT BUFx12 and BUFx16f segments on M5 carry clk_core across 470 um. An
-# earlier LVT tree put its mean insertion near 440 ps. A leaf holds at most
-# 24 sinks within 16 um, which keeps the clock pin slew under 60 ps at the
-# typical corner. The builder gives the clock gates a tree of their own from the
-# root, which clocks them early by about their own delay, and the flops a
-# second tree. Gates are grouped eight at a time within 30 um, because the
-# default of four within 330 um left lone gates behind long wires and the
-# gate tree 15 ps to 20 ps later than the register tree. Only the three
-# root nets are listed, so no tree is built below a gate.
+# earlier LVT tree put its mean insertion near 440 ps. The builder gives the
+# clock gates a tree of their own from the root, which clocks them early by
+# about their own delay, and the flops a second tree. Only the three root
+# nets are listed, so no tree is built below a gate.
+#
+# The builder splits its H-tree across and along the die in turn and stops
+# once a region holds 15 clusters or fewer. With leaves of 24 flops, the
+# register tree of clk_core stopped at level 4, in 16 regions of 107 by
+# 28 um on this 4:1 die, and leaves at the east and west ends hung 50 to
+# 115 um from their branch point (route-13: 387.4 ps at the latest pin,
+# 77.2 ps of skew). Leaves of 12 flops within 16 um give it a fifth level,
+# which splits along the die into regions of 53 by 28 um. Gates are
+# grouped eight at a time within 30 um: the default of four within 330 um
+# left lone gates behind long wires, and four within 30 um gave the gate
+# trees a fifth level too, which made clk_d2 later (runs/cts-20.rst).
 clock_tree_synthesis \
     -clk_nets $tree_nets \
     -root_buf BUFx12_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -sink_clustering_enable \
-    -sink_clustering_size 24 \
+    -sink_clustering_size 12 \
     -sink_clustering_max_diameter 16 \
     -macro_clustering_size 8 \
     -macro_clustering_max_diameter 30 \
