@@ -885,3 +885,14 @@ record of each run that decided something stands beside this file.
      - 
      - 0
      - 
+   * - route-14, signoff-18
+     - 2e30832 tree stage on place-18 (cts-20d), flow of ef3fff4
+     - 45
+     - make signoff to GDS, views and whole sign-off run; SIGNOFF OPEN (38 slew pins at SS); runs/route-14.rst
+     - 85,214
+     - +15.4, sign-off
+     - 0.0
+     - func +10.1, shift +8.1 at FF, sign-off
+     - 0 at global route
+     - 0 (routing, DRC in 125 of 624 windows, LVS)
+     - 58.8% utilization

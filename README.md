@@ -11,7 +11,18 @@ interfaces are in doc/interface.rst, and the review findings are in
 doc/design_review.rst. The RTL is frozen at commit 6438124, which repaired
 six faults found in the first freeze at ae42721 (runs/rtl-repair-1.rst).
 
-![Layout of route-13 with flavour swaps and fill, final views of signoff-16](runs/cwm_layout.png)
+![Layout of route-14 with flavour swaps and fill, final views of signoff-18](runs/cwm_layout.png)
+
+The latest layout is route-14 (runs/route-14.rst), made with the head's
+flow: the same placement with a tree stage that gives clk_core's register
+tree a fifth level, routed with no marker and signed off as signoff-18,
+which ends SIGNOFF OPEN. Every check of the `signoff` command passes but
+the slew of 38 signal pins at SS (worst 165.9 ps against 150), and every
+own check passes but clk_core's latest pin, 371.0 ps at SS against 350
+(skew 63.7 ps); both stand in tb/pending. Setup is met by +15.4 ps, hold
+by +8.1 ps, and views/cwm.lef is route-14's abstract. The paragraphs and
+the table below give the first layout of the repaired RTL, route-13, and
+its sign-off.
 
 The repaired RTL has been laid out from an empty build folder and taken
 through the whole sign-off in both modes at SS, TT and FF: placement
@@ -33,8 +44,7 @@ check but the listed row, and `signoff run` passed 27 checks with
 electrical open on its row; its routing check was killed for memory
 beside a detailed route, and passed alone on the same views
 (signoff-17r). No check of the command fails on this layout. The
-hand-off views are rebuilt from this layout, and views/cwm.lef is its
-abstract.
+hand-off views were rebuilt from this layout.
 
 The repairs were not made as an ECO on the routed database of the first
 freeze: they add and change registers in five units, make cannot rebuild
@@ -45,12 +55,12 @@ flow/eco_clock.tcl, flow/eco_shift.tcl and flow/eco_ports.tcl, the repair
 stage of `FINAL_FROM=eco`) are not used by this layout; they ran last at
 commit ab51a01 (eco-4, runs/eco.rst).
 
-The flow at the head differs from route-13's in the tree stage alone:
-clk_core's register tree is built from leaves of 12 flops instead of 24,
-which gives the builder's H-tree a fifth level along the die (commit
-2e30832, runs/cts-20.rst). On place-18 and placement parasitics this
-took clk_core's latest pin from 384.0 to 366.1 ps and its skew from 68.4
-to 52.8 ps, with clk_d2 unchanged; it has not been routed.
+The flow of route-14 and of the head differs from route-13's in the tree
+stage alone: clk_core's register tree is built from leaves of 12 flops
+instead of 24, which gives the builder's H-tree a fifth level along the
+die (commit 2e30832, runs/cts-20.rst). Routed and signed off, it took
+clk_core's latest pin from 387.4 to 371.0 ps and its skew from 77.2 to
+63.7 ps, with clk_d2 unchanged (398.4 ps).
 
 ## Targets and results
 
@@ -64,7 +74,7 @@ and crossing figures come from the own checks on the same final views.
 |---|---|---|---|
 | clock | 1.0 GHz | setup met in both modes at every corner (worst +14.0 ps, func SS; +6.5 ps at the scan_out[15] port budget) | signoff-16 |
 | hold | met at FF in both modes | met: +6.6 ps at FF in both modes | signoff-16 |
-| insertion delay | 350 ps clk_core, 420 ps divided | 387.4 / 399.2 / 362.6 ps latest pin at SS (miss for clk_core, mean 331.6 ps) | signoff-16, check-clocks |
+| insertion delay | 350 ps clk_core, 420 ps divided | 387.4 / 399.2 / 362.6 ps latest pin at SS (miss for clk_core, mean 331.6 ps); route-14: 371.0 / 398.4 / 378.1 ps (miss for clk_core) | signoff-16, signoff-18, check-clocks |
 | skew | 80 ps in each domain and at crossings | clk_core 77.2 ps, clk_d2 71.4, clk_d4 50.2 at SS; crossings clk_d2 to clk_core 72.1 ps at SS, clk_core to clk_d2 21.7, clk_core to clk_d4 29.6, clk_d4 to clk_core 65.9 (all met) | signoff-16, check-clocks, crossings |
 | crossing slack | no negative slack at either corner | met at SS and FF on every inter-domain path (worst setup +6.5 ps, clk_d4 to clk_core at the scan_out[15] budget) | signoff-17, crossings |
 | port skew | 50 ps from the port registers' mean | met (clk_core 48.6 ps at SS) | signoff-16 |
@@ -104,18 +114,18 @@ RTL, the own simulations, the own crossing check and the own cell check.
 
 Open:
 
-- clk_core's latest pin: 387.4 ps at SS on signoff-16 (350 allowed), at
+- clk_core's latest pin: 371.0 ps at SS on signoff-18 (350 allowed) and
+  387.4 ps on signoff-16, at
   626 map read registers on the die's east end; the mean is 331.6 ps and
   the skew 77.2 ps. The builder's H-tree stopped at four levels in
   regions of 107 by 28 um, so leaves at the die's ends hung up to 53 um
   from their branch point (runs/cts-20.rst). The head's tree stage gives
-  the register tree a fifth level; on placement parasitics the latest
-  pin moves from 384.0 to 366.1 ps, still 16 ps over, because the mean
-  insertion (337 ps) is set by the clock-gate tree, to which the register
-  tree is padded. Meeting 350 ps needs a shallower gate tree or a root
+  the register tree a fifth level (route-14), still 21 ps over, because
+  the mean insertion (330 ps) is set by the clock-gate tree, to which the
+  register tree is padded. Meeting 350 ps needs a shallower gate tree or a root
   nearer the middle of the die.
-- Slew: 35 signal pins over 150 ps at SS on signoff-16 (worst 171.5 ps at
-  a placement buffer's input), none at TT or FF. The flavour swaps give
+- Slew: 38 signal pins over 150 ps at SS on signoff-18 (35 on
+  signoff-16), none at TT or FF. The flavour swaps give
   the drivers of such pins faster flavours on the routed database; what
   is left is driven by registers, clock cells or SLVT cells already.
 - Global placement is not repeatable from run to run of the same inputs,
@@ -153,8 +163,8 @@ Open:
   flush, a second frame open when the flush comes, and a code-table write
   while the encoder holds a flushed payload codeword (runs/rtl-repair-1.rst).
   The bench with these rounds passes with its coverage and mutants on the
-  RTL; signoff-16's and signoff-17's gate-level runs used the bench
-  before them. The ``reset_core`` run starts from zeros, so its
+  RTL and in signoff-18's gate-level runs; signoff-16's and signoff-17's
+  used the bench before them. The ``reset_core`` run starts from zeros, so its
   gate-level runs use one start state instead of four.
 - The abstract's blockages cover the block up to 120.427 um, the top of
   its shapes; the 1.6 um strip above it, inside the die's margin and
