@@ -12,7 +12,7 @@ BACK_KIT     := $(foreach corner,$(BACK_CORNERS),$(foreach group,AO_%VT_$(corner
                   $(foreach vt,L R SL,$(BACK_BUILD)/kit/asap7sc7p5t_$(subst %,$(vt),$(group)).lib)))
 BACK_GDS     := $(foreach vt,L R SL,$(BACK_BUILD)/kit/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route eco vt final check-clocks check-clocks-bad
+.PHONY: cts route eco vt move final check-clocks check-clocks-bad
 
 # ----------------------------------------------------------------------------
 # Kit copies
@@ -124,15 +124,28 @@ $(BACK_BUILD)/vt/cwm.odb: $(BACK_BUILD)/vt/inputs.md5 $(BACK_BUILD)/route/cwm.sp
 
 vt: $(BACK_BUILD)/vt/cwm.odb
 
+# Clock-tree drivers whose far loads are over the slew limit on the
+# extracted parasitics are moved towards them, and their two nets routed
+# again (flow/clock_move.tcl); with none, the database goes on unchanged.
+$(BACK_BUILD)/move/inputs.md5: $(BACK_BUILD)/vt/cwm.odb $(BACK_BUILD)/route/spef.md5 flow/clock_move.tcl flow/reload_sdc.tcl flow/corners.tcl $(SDC) FORCE
+	$(call stamp,Kit|Placement and routing layers)
+
+$(BACK_BUILD)/move/cwm.odb: $(BACK_BUILD)/move/inputs.md5 $(BACK_BUILD)/route/cwm.spef | $(BACK_KIT)
+	$(call openroad,flow/clock_move.tcl,$(BACK_BUILD)/move/move.log)
+	@cat $(BACK_BUILD)/move/reports/move.txt
+
+move: $(BACK_BUILD)/move/cwm.odb
+
 # ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 # The final views start from the routed database with the flavour swaps of
-# eco_vt.tcl (FINAL_FROM = vt), which move no cell and no wire.
+# eco_vt.tcl, which move no cell and no wire, and the clock-driver moves of
+# clock_move.tcl (FINAL_FROM = move). FINAL_FROM=vt leaves the moves out,
 # FINAL_FROM=route takes the routed database as it is, and FINAL_FROM=eco
 # the repair stage with new buffers, whose detailed route left 2,183
 # markers on route-4 (eco-4, runs/eco.rst).
-FINAL_FROM ?= vt
+FINAL_FROM ?= move
 export FINAL_FROM
 
 $(BACK_BUILD)/final/inputs.md5: $(BACK_BUILD)/$(FINAL_FROM)/cwm.odb flow/final.tcl flow/gds.py FORCE
