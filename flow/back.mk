@@ -12,7 +12,7 @@ BACK_KIT     := $(foreach corner,$(BACK_CORNERS),$(foreach group,AO_%VT_$(corner
                   $(foreach vt,L R SL,$(BACK_BUILD)/kit/asap7sc7p5t_$(subst %,$(vt),$(group)).lib)))
 BACK_GDS     := $(foreach vt,L R SL,$(BACK_BUILD)/kit/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route eco vt move final check-clocks check-clocks-bad
+.PHONY: cts route eco vt move hold final check-clocks check-clocks-bad
 
 # ----------------------------------------------------------------------------
 # Kit copies
@@ -136,16 +136,37 @@ $(BACK_BUILD)/move/cwm.odb: $(BACK_BUILD)/move/inputs.md5 $(BACK_BUILD)/route/cw
 
 move: $(BACK_BUILD)/move/cwm.odb
 
+# Hold misses at registers whose data paths hold only the slowest flavour:
+# the register gets the next slower flavour, each mode read at the fast
+# corner alone and setup then at the slow corner alone, on the parasitics
+# of the moved database (flow/eco_hold.tcl). No cell moves and no wire
+# changes.
+$(BACK_BUILD)/hold/inputs.md5: $(BACK_BUILD)/move/cwm.odb flow/eco_hold.tcl flow/extract.tcl flow/reload_sdc.tcl flow/corners.tcl $(SDC) FORCE
+	$(call stamp,Kit)
+
+$(BACK_BUILD)/hold/cwm.odb: $(BACK_BUILD)/hold/inputs.md5 | $(BACK_KIT)
+	@echo "openroad flow/extract.tcl, move"; \
+	EXTRACT_ODB=$(BACK_BUILD)/move/cwm.odb EXTRACT_SPEF=$(BACK_BUILD)/move/cwm.spef \
+	    $(OPENROAD) flow/extract.tcl > $(BACK_BUILD)/hold/extract.log 2>&1 || { tail -30 $(BACK_BUILD)/hold/extract.log; exit 1; }
+	@for step in func shift setup; do \
+	    echo "openroad flow/eco_hold.tcl, $$step"; \
+	    HOLD_STEP=$$step $(OPENROAD) flow/eco_hold.tcl > $(BACK_BUILD)/hold/$$step.log 2>&1 || { tail -30 $(BACK_BUILD)/hold/$$step.log; exit 1; }; \
+	done
+	@cat $(BACK_BUILD)/hold/reports/hold_func.txt $(BACK_BUILD)/hold/reports/hold_shift.txt $(BACK_BUILD)/hold/reports/setup.txt
+
+hold: $(BACK_BUILD)/hold/cwm.odb
+
 # ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 # The final views start from the routed database with the flavour swaps of
-# eco_vt.tcl, which move no cell and no wire, and the clock-driver moves of
-# clock_move.tcl (FINAL_FROM = move). FINAL_FROM=vt leaves the moves out,
-# FINAL_FROM=route takes the routed database as it is, and FINAL_FROM=eco
-# the repair stage with new buffers, whose detailed route left 2,183
-# markers on route-4 (eco-4, runs/eco.rst).
-FINAL_FROM ?= move
+# eco_vt.tcl, which move no cell and no wire, the clock-driver moves of
+# clock_move.tcl and the register swaps of eco_hold.tcl (FINAL_FROM =
+# hold). FINAL_FROM=move leaves the register swaps out, FINAL_FROM=vt the
+# moves too, FINAL_FROM=route takes the routed database as it is, and
+# FINAL_FROM=eco the repair stage with new buffers, whose detailed route
+# left 2,183 markers on route-4 (eco-4, runs/eco.rst).
+FINAL_FROM ?= hold
 export FINAL_FROM
 
 $(BACK_BUILD)/final/inputs.md5: $(BACK_BUILD)/$(FINAL_FROM)/cwm.odb flow/final.tcl flow/gds.py FORCE

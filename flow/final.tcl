@@ -9,7 +9,7 @@ set_thread_count $threads
 set out_dir $back_build/final
 file mkdir $out_dir/reports
 
-set final_source [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "move"}]
+set final_source [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "hold"}]
 read_db $back_build/$final_source/$design.odb
 set ::clock_tree_built 1
 load_corners constraints/cwm_func.sdc slow
