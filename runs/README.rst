@@ -896,3 +896,47 @@ record of each run that decided something stands beside this file.
      - 0 at global route
      - 0 (routing, DRC in 125 of 624 windows, LVS)
      - 58.8% utilization
+   * - place-19, cts-21, route-15
+     - 551241f (RTL of 6438124), from an empty build folder
+     - 45
+     - make route; attempt 1 converged; runs/route-15.rst
+     - 85,344
+     - -23.6 after placement; +7.4 after the tree stage's repair; +6.6 at global route after repair
+     - -175.9 after placement
+     - +21.9 shift after the tree stage (flow's report)
+     - 0 at global route
+     - 0 router markers after pass 18 (5,385 s)
+     - 
+   * - vt-9, move-1
+     - 85f5027
+     - 45
+     - flavour swaps (52), then one clock-tree driver moved and its two nets routed again (0 markers, 1,539 s); runs/route-15.rst
+     - 85,344
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers
+     - 
+   * - signoff-19
+     - 85f5027 (FINAL_FROM=move)
+     - 45
+     - route-15 with vt-9 and move-1 to GDS, views and whole sign-off run; SIGNOFF FAIL on one hold endpoint (-0.6 ps), electrical open (23 slew pins at SS); runs/route-15.rst
+     - 85,344
+     - +17.1, sign-off (at the scan_out[15] port budget; +24.4 register to register)
+     - 0.0
+     - func -0.6, shift +10.9 at FF, sign-off
+     - 
+     - 0 (routing, DRC, LVS)
+     - 12,331 in standard cells, 20,265 in macros (58.9% utilization)
+   * - hold-1, signoff-20
+     - d5a1350 (FINAL_FROM=hold)
+     - 45
+     - one register one flavour slower for hold, then GDS, views and whole sign-off run; SIGNOFF OPEN (23 slew pins at SS); runs/route-15.rst
+     - 85,344
+     - +17.1, sign-off (at the scan_out[15] port budget; +24.4 register to register)
+     - 0.0
+     - func +2.6, shift +10.9 at FF, sign-off
+     - 0 at global route
+     - 0 (routing, DRC in 125 of 624 windows, LVS)
+     - 12,331 in standard cells, 20,265 in macros (58.8% utilization)

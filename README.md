@@ -11,40 +11,39 @@ interfaces are in doc/interface.rst, and the review findings are in
 doc/design_review.rst. The RTL is frozen at commit 6438124, which repaired
 six faults found in the first freeze at ae42721 (runs/rtl-repair-1.rst).
 
-![Layout of route-14 with flavour swaps and fill, final views of signoff-18](runs/cwm_layout.png)
+![Layout of route-15 with flavour swaps, the clock-driver move, the register hold swap and fill, final views of signoff-20](runs/cwm_layout.png)
 
-The latest layout is route-14 (runs/route-14.rst), made with the head's
-flow: the same placement with a tree stage that gives clk_core's register
-tree a fifth level, routed with no marker and signed off as signoff-18,
-which ends SIGNOFF OPEN. Every check of the `signoff` command passes but
-the slew of 38 signal pins at SS (worst 165.9 ps against 150), and every
-own check passes but clk_core's latest pin, 371.0 ps at SS against 350
-(skew 63.7 ps); both stand in tb/pending. Setup is met by +15.4 ps, hold
-by +8.1 ps, and views/cwm.lef is route-14's abstract. The paragraphs and
-the table below give the first layout of the repaired RTL, route-13, and
-its sign-off.
+The latest layout is route-15 (runs/route-15.rst), made by `make signoff`
+from an empty build folder with the head's flow: placement place-19, tree
+stage cts-21, detailed route with no marker, flavour swaps vt-9, then two
+stages that the head adds on the routed database: one clock-tree driver
+moved towards its loads with its two nets routed again (move-1), and one
+register given a slower flavour for hold (hold-1). It was signed off as
+signoff-20, which ends SIGNOFF OPEN: every check of the `signoff` command
+passes but the slew of 23 signal pins at SS (worst 174.9 ps against 150),
+and every own check passes but clk_core's latest pin, 354.6 ps at SS
+against 350 (skew 65.9 ps); both stand in tb/pending. Setup is met by
++17.1 ps and hold by +2.6 ps, and views/cwm.lef is route-15's abstract.
+The table below gives signoff-20's figures.
 
-The repaired RTL has been laid out from an empty build folder and taken
-through the whole sign-off in both modes at SS, TT and FF: placement
-place-18, tree stage cts-19, detailed route route-13 with no marker,
-flavour swaps vt-7, final views and `signoff run` (signoff-16,
-runs/signoff-16.rst). Every check of the `signoff` command passes on
-that layout except the slew of 35 signal pins at SS (worst 171.5 ps
-against 150), which stands in tb/pending. Routing, DRC and LVS are clean,
-the static drop is 2.30% on VDD, setup is met by +14.0 ps and hold by
-+6.6 ps, and the gate-level runs, both equivalence checks, the bench, the
-coverage and the mutants pass on the repaired RTL. Of the own checks,
-clk_core's latest clock pin misses its target (387.4 ps at SS against
-350), and stands in tb/pending too; every other clock, skew and crossing
-figure is met. signoff-16 ended SIGNOFF FAIL only on the pending rows of
-the first freeze's layout, under which nothing failed any more, and on the
-delivered abstract, which was still the first freeze's. With both
-renewed, the same make on the same layout (signoff-17) passed every own
-check but the listed row, and `signoff run` passed 27 checks with
-electrical open on its row; its routing check was killed for memory
-beside a detailed route, and passed alone on the same views
-(signoff-17r). No check of the command fails on this layout. The
-hand-off views were rebuilt from this layout.
+route-15 is not route-14 made again: global placement does not repeat, and
+on this placement the router took one level-5 net of clk_core's register
+tree over 84 um of M4, so its ten leaf buffers saw up to 228 ps of slew and
+the own clock check failed (clock network 206.9 ps, clk_core's skew 80.6
+ps, latest pin 374.7 ps). The move stage (flow/clock_move.tcl, commit
+85f5027) moves such a driver halfway towards its loads and routes its two
+nets again; on route-15 it took the network slew to 128.6 ps, the skew to
+65.9 ps and the latest pin to 354.6 ps. signoff-19, on that database,
+then failed one hold endpoint by 0.6 ps at FF (scan_in[15] to the clk_d4
+reset synchronizer's first stage, through RVT cells only), which the
+flavour swaps could neither slow nor see with both corners loaded; the
+hold stage (flow/eco_hold.tcl, commit d5a1350) gives such a register the
+next slower flavour, read at the fast corner alone (+2.6 ps there).
+
+The repaired RTL was laid out before as route-13 (signoff-16,
+runs/signoff-16.rst) and route-14 (signoff-18, runs/route-14.rst), both
+SIGNOFF OPEN on the same two rows (clk_core's latest pin 387.4 and 371.0
+ps, 35 and 38 slew pins); their databases are not kept.
 
 The repairs were not made as an ECO on the routed database of the first
 freeze: they add and change registers in five units, make cannot rebuild
@@ -55,50 +54,44 @@ flow/eco_clock.tcl, flow/eco_shift.tcl and flow/eco_ports.tcl, the repair
 stage of `FINAL_FROM=eco`) are not used by this layout; they ran last at
 commit ab51a01 (eco-4, runs/eco.rst).
 
-The flow of route-14 and of the head differs from route-13's in the tree
-stage alone: clk_core's register tree is built from leaves of 12 flops
-instead of 24, which gives the builder's H-tree a fifth level along the
-die (commit 2e30832, runs/cts-20.rst). Routed and signed off, it took
-clk_core's latest pin from 387.4 to 371.0 ps and its skew from 77.2 to
-63.7 ps, with clk_d2 unchanged (398.4 ps).
-
 ## Targets and results
 
-Layout and sign-off figures come from signoff-16 (flow of commit 918e2a9,
-RTL of 6438124): the routed database of route-13 (place-18, cts-19) with
-the flavour swaps of vt-7, fill, GDS and views, timed by `signoff run` on
-parasitics extracted from the final layout, one corner at a time. Clock
-and crossing figures come from the own checks on the same final views.
+Layout and sign-off figures come from signoff-20 (flow and committed files
+of commit d5a1350, RTL of 6438124): route-15 (place-19, cts-21) with the
+flavour swaps of vt-9, the move of move-1 and the swap of hold-1, fill,
+GDS and views, timed by `signoff run` on parasitics extracted from the
+final layout, one corner at a time. Clock and crossing figures come from
+the own checks of the same make on the same final views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz | setup met in both modes at every corner (worst +14.0 ps, func SS; +6.5 ps at the scan_out[15] port budget) | signoff-16 |
-| hold | met at FF in both modes | met: +6.6 ps at FF in both modes | signoff-16 |
-| insertion delay | 350 ps clk_core, 420 ps divided | 387.4 / 399.2 / 362.6 ps latest pin at SS (miss for clk_core, mean 331.6 ps); route-14: 371.0 / 398.4 / 378.1 ps (miss for clk_core) | signoff-16, signoff-18, check-clocks |
-| skew | 80 ps in each domain and at crossings | clk_core 77.2 ps, clk_d2 71.4, clk_d4 50.2 at SS; crossings clk_d2 to clk_core 72.1 ps at SS, clk_core to clk_d2 21.7, clk_core to clk_d4 29.6, clk_d4 to clk_core 65.9 (all met) | signoff-16, check-clocks, crossings |
-| crossing slack | no negative slack at either corner | met at SS and FF on every inter-domain path (worst setup +6.5 ps, clk_d4 to clk_core at the scan_out[15] budget) | signoff-17, crossings |
-| port skew | 50 ps from the port registers' mean | met (clk_core 48.6 ps at SS) | signoff-16 |
-| clock slew | SDC limit 150 ps; 60 ps at clock pins at TT (sign-off) | tree 125.2 ps at FF, 123.1 at SS; clock pins 39.6 ps at TT (met) | signoff-16, check-clocks |
-| electrical | Liberty and SDC limits | fanout and capacitance met; 35 pins over 150 ps at SS (worst 171.5 ps at place16281/A), none at TT or FF (miss) | signoff-16 |
-| mapper throughput | 1,000 cells per 1,000 busy cycles | 1,000 | signoff-16, bench |
-| stuffing at full cell load | reported | 0.456 of payload bytes | signoff-16, bench |
-| bench | every run passes | 16 of 16 items | signoff-16 |
-| coverage | 90% of lines and branches | lines 99.4%, branches 98.5% | signoff-16 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught | signoff-16 |
-| gate-level bench | synthesised and final netlist | pass (24 of 24 items) | signoff-16 |
-| equivalence | final netlist equal to the synthesised one and the RTL | pass (equiv 6 of 6, rtl 6 of 6; 13,945 registers) | signoff-16 |
-| crossings | every crossing listed | pass (5 of 5 items) | signoff-16 |
-| cells | about 50,000 | 60,401 after synthesis (size check passes at 1.5 times the plan); 84,977 routed | place-18, route-13 |
-| SLVT share | at most 32% of cells | 5.31% | signoff-16, check-cells |
-| starting utilization | 52% | 52.00% (58.6% final) | place-18, signoff-16 |
+| clock | 1.0 GHz | setup met in both modes at every corner (worst +24.4 ps register to register, func SS; +17.1 ps at the scan_out[15] port budget) | signoff-20 |
+| hold | met at FF in both modes | met: func +2.6 ps, shift +10.9 ps at FF | signoff-20 |
+| insertion delay | 350 ps clk_core, 420 ps divided | 354.6 / 400.4 / 389.3 ps latest pin at SS (miss for clk_core, mean 316.3 ps) | signoff-20, check-clocks |
+| skew | 80 ps in each domain and at crossings | clk_core 65.9 ps, clk_d2 70.7, clk_d4 76.4 at SS; crossings clk_d2 to clk_core 78.3 ps at SS, clk_core to clk_d2 28.8, clk_core to clk_d4 23.7, clk_d4 to clk_core 41.2 (all met) | signoff-20, check-clocks, crossings |
+| crossing slack | no negative slack at either corner | met at SS and FF on every inter-domain path (worst setup +17.1 ps, clk_d4 to clk_core at the scan_out[15] budget, SS; worst hold +2.6 ps, clk_core to clk_d4, FF) | signoff-20, crossings |
+| port skew | 50 ps from the port registers' mean | met (clk_core 34.5 ps at SS, 40.2 at FF) | signoff-20 |
+| clock slew | SDC limit 150 ps; 60 ps at clock pins at TT (sign-off) | tree 128.6 ps at SS, 124.8 at FF, 125.9 at TT; clock pins 36.1 ps at TT (met) | signoff-20, check-clocks |
+| electrical | Liberty and SDC limits | fanout and capacitance met; 23 pins over 150 ps at SS (worst 174.9 ps at _055399_/B), none at TT or FF (miss) | signoff-20 |
+| mapper throughput | 1,000 cells per 1,000 busy cycles | 1,000 | signoff-20, bench |
+| stuffing at full cell load | reported | 0.456 of payload bytes | signoff-20, bench |
+| bench | every run passes | 16 of 16 items | signoff-20 |
+| coverage | 90% of lines and branches | lines 99.7%, branches 99.0% | signoff-20 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught | signoff-20 |
+| gate-level bench | synthesised and final netlist | pass (24 of 24 items) | signoff-20 |
+| equivalence | final netlist equal to the synthesised one and the RTL | pass (equiv 6 of 6, rtl 6 of 6; 13,914 registers) | signoff-20 |
+| crossings | every crossing listed | pass (5 of 5 items) | signoff-20 |
+| cells | about 50,000 | 60,401 after synthesis (size check passes at 1.5 times the plan); 85,344 routed | place-19, route-15 |
+| SLVT share | at most 32% of cells | 5.58% | signoff-20, check-cells |
+| starting utilization | 52% | 52.00% (58.8% final) | place-19, signoff-20 |
 | outline | 4:1, long side east-west | die 475.36 x 122.04 um | floorplan |
-| routing | no overflow, no violation | global route 0 overflow; 0 router markers after 17 passes; sign-off finds no violation, short or open | route-13, signoff-16 |
-| DRC and LVS | clean | DRC clean in the sampled windows (125 of 624); LVS no short or open | signoff-16 |
-| power grid and static IR drop | every supply pin on its net; 3% per rail | every supply pin on its net; VDD 2.30%, VSS 0.85%, both at the code-table macro | signoff-16 |
-| power | reported | 74.1 mW on the simulated workload at TT | signoff-16 |
-| divider phase (R9) | both divided clocks in phase within two core cycles of sync | both rise on core edge 2, in phase and with the phase moved by 1 to 3 edges | sync-sim, RTL and netlist |
-| scan shift | every chain shifts | 16 chains, 13,911 flops, lengths and polarity as traced, on the final netlist | signoff-16, scan-sim |
-| control outputs after reset | none unknown | none unknown, RTL and netlist | xcheck-sim |
+| routing | no overflow, no violation | global route 0 overflow; 0 router markers after pass 18, and after move-1's route; sign-off finds no violation, short or open | route-15, move-1, signoff-20 |
+| DRC and LVS | clean | DRC clean in the sampled windows (125 of 624); LVS no short or open | signoff-20 |
+| power grid and static IR drop | every supply pin on its net; 3% per rail | every supply pin on its net; VDD 2.31%, VSS 0.86% | signoff-20 |
+| power | reported | 77.2 mW on the simulated workload at TT | signoff-20 |
+| divider phase (R9) | both divided clocks in phase within two core cycles of sync | both rise on core edge 2, in phase and with the phase moved by 1 to 3 edges | signoff-20, sync-sim, RTL and netlist |
+| scan shift | every chain shifts | 16 chains, 13,911 flops, lengths and polarity as traced, on the final netlist | signoff-20, scan-sim |
+| control outputs after reset | none unknown | none unknown, RTL and netlist | signoff-20, xcheck-sim |
 
 ## Closed and open
 
@@ -106,33 +99,49 @@ Closed: the specification, the reference model with its tests, the RTL of
 every unit (frozen at 6438124), the self-checking testbench with every
 mutant caught, the func and shift constraints, the flow from RTL to GDS
 with the hand-off views, whole sign-off runs (signoff-1, 4, 5, 7, 9, 11,
-13 and 16), zero global-route overflow, routing, DRC and LVS, setup and
-hold in both modes, the static IR drop, port skew, every crossing's slack
-at both corners, clk_d2's and clk_d4's insertion, every skew figure, the
-clock slew limits, the gate-level runs and equivalence of the repaired
-RTL, the own simulations, the own crossing check and the own cell check.
+13, 16, 18, 19 and 20), zero global-route overflow, routing, DRC and LVS,
+setup and hold in both modes, the static IR drop, port skew, every
+crossing's slack at both corners, clk_d2's and clk_d4's insertion, every
+skew figure, the clock slew limits, the gate-level runs and equivalence of
+the repaired RTL, the own simulations, the own crossing check and the own
+cell check.
 
 Open:
 
-- clk_core's latest pin: 371.0 ps at SS on signoff-18 (350 allowed) and
-  387.4 ps on signoff-16, at
-  626 map read registers on the die's east end; the mean is 331.6 ps and
-  the skew 77.2 ps. The builder's H-tree stopped at four levels in
-  regions of 107 by 28 um, so leaves at the die's ends hung up to 53 um
-  from their branch point (runs/cts-20.rst). The head's tree stage gives
-  the register tree a fifth level (route-14), still 21 ps over, because
-  the mean insertion (330 ps) is set by the clock-gate tree, to which the
-  register tree is padded. Meeting 350 ps needs a shallower gate tree or a root
-  nearer the middle of the die.
-- Slew: 38 signal pins over 150 ps at SS on signoff-18 (35 on
-  signoff-16), none at TT or FF. The flavour swaps give
-  the drivers of such pins faster flavours on the routed database; what
-  is left is driven by registers, clock cells or SLVT cells already.
+- clk_core's latest pin: 354.6 ps at SS on signoff-20 (350 allowed), at
+  ``u_mapper.map_read_data[173]_reg`` among the map read registers on the
+  die's east end; the mean is 316.3 ps and the skew 65.9 ps. Earlier
+  layouts of the same RTL read 387.4 ps (signoff-16) and 371.0 ps
+  (signoff-18). The builder's H-tree stopped at four levels in regions of
+  107 by 28 um, so leaves at the die's ends hung up to 53 um from their
+  branch point (runs/cts-20.rst); the head's tree stage gives the register
+  tree a fifth level, and the mean insertion is set by the clock-gate
+  tree, to which the register tree is padded. Meeting 350 ps needs a
+  shallower gate tree or a root nearer the middle of the die.
+- Slew: 23 signal pins over 150 ps at SS on signoff-20 (35 on signoff-16,
+  38 on signoff-18), none at TT or FF. The flavour swaps give the drivers
+  of such pins faster flavours on the routed database; what is left is
+  driven by LVT scan flops (map read and codeword-store read registers,
+  whose faster flavour failed their hold paths in a trial, runs/route-15.rst)
+  or by SLVT cells already. Buffering them needs another detailed route.
+- The flavour-swap stage loads both corners in one session, so at FF the
+  divided clocks' registers read the slow corner's latency up to the
+  divider, and it cannot tell a real hold miss there from that mix-up.
+  The hold stage reads each mode at FF alone but mends only by a slower
+  flavour of the capturing register; a miss that needs a data-path cell
+  would stay for sign-off to find, as signoff-19's did.
+- The tree stage judges tree nets on placement estimates at M5's
+  resistance; route-15's router put one level-5 net on 84 um of M4 (228 ps
+  of slew at its loads), which the move stage mended on the routed
+  database (move-1). A net that the midpoint move cannot bring under the
+  limit would need a buffer and another route; the stage reports the
+  moves but does not judge their result, which the own clock check does.
 - Global placement is not repeatable from run to run of the same inputs,
   on this machine at a fixed thread count too (place-9 -3.1 ps and a
   later clean checkout -42.6 ps; place-12 -43.4 ps and a clean checkout of
   the same commit -36.8 ps), so a layout is repeated from its saved
-  placement, not rebuilt exactly from the committed files. The tree
+  placement, not rebuilt exactly from the committed files; route-15, made
+  from an empty build folder, is a layout of its own. The tree
   stage's clock figures follow the placement (runs/cts-15.rst). The
   landing checks place for wirelength alone (the third attempt), which
   would not meet timing (place-11: -485.6 ps after placement); they check
@@ -163,11 +172,11 @@ Open:
   flush, a second frame open when the flush comes, and a code-table write
   while the encoder holds a flushed payload codeword (runs/rtl-repair-1.rst).
   The bench with these rounds passes with its coverage and mutants on the
-  RTL and in signoff-18's gate-level runs; signoff-16's and signoff-17's
-  used the bench before them. The ``reset_core`` run starts from zeros, so its
+  RTL and in the gate-level runs of signoff-18 to 20; signoff-16's and
+  signoff-17's used the bench before them. The ``reset_core`` run starts from zeros, so its
   gate-level runs use one start state instead of four.
-- The abstract's blockages cover the block up to 120.427 um, the top of
-  its shapes; the 1.6 um strip above it, inside the die's margin and
+- The abstract's blockages cover the block up to 120.467 um, the top of
+  its shapes on route-15; the 1.6 um strip above it, inside the die's margin and
   empty, is left open to the chip's router on M1 to M7.
 - ``cwm_clock_gate`` is instantiated nowhere: synthesis puts the kit's
   ICGx1 in directly, so the specification's wrappers do not hold every
@@ -201,12 +210,14 @@ passed in 25.7 minutes at commit 517f2f2 and in 34.1 minutes at 5751301
 (with other jobs on the machine), and in 24.3 minutes at 496bd0b, whose
 wirelength attempt converged in 1,220 iterations. At 251cc2c, with the
 repaired RTL, its tests and the own-check verdict test, they passed in 22.6
-minutes; the commits after it change the README and run records only.
-`make signoff`
-builds every stage to GDS under build/cwm/ from the routed database with flavour swaps (`FINAL_FROM=vt`,
-the default; `FINAL_FROM=route` takes the routed database as it is and
-`FINAL_FROM=eco` the repair stage with new buffers), writes the hand-off
-views (`make views`), runs the own checks
+minutes. On a new machine, at 551241f and at d5a1350, they passed in 11.9
+and 12.2 minutes. `make signoff` builds every stage to GDS under build/cwm/:
+after the detailed route, the flavour swaps (vt), the clock-driver moves
+(move) and the register hold swaps (hold), the last of which the final
+stage takes (`FINAL_FROM=hold`, the default; `FINAL_FROM=move`, `vt` or
+`route` stop earlier, and `FINAL_FROM=eco` takes the repair stage with
+new buffers). It then writes the hand-off views (`make views`), runs the
+own checks
 (check-clocks, check-cells, crossings, scan-sim, xcheck-sim, sync-sim,
 reset-sim) and then the whole `signoff run`. `SIGNOFF_FLAGS=--record` renews
 runs/signoff.csv from the run.
