@@ -1227,13 +1227,18 @@ tree stage's repair crowded the band under the maps with buffers). The
 detailed router may run 24 passes.
 
 On the routed database, flavour swaps mend setup, slew and hold without
-moving a cell or a wire (the final views start there): slower flavours on
-hold paths, faster ones on setup paths and on the drivers of pins within
-8 ps of the slew limit (registers, clock gates and clock drivers left
-out). A repair stage with new
-buffers (flow/eco_*.tcl) exists, but this router does not route
-incrementally on a database read from disk, and its trial on route-4 left
-2,183 markers, so it does not feed the final views.
+moving a cell or a wire: slower flavours on hold paths, faster ones on
+setup paths and on the drivers of pins within 8 ps of the slew limit
+(registers, clock gates and clock drivers left out). Then a clock-tree
+driver whose loads read over the limit less 8 ps at SS is moved halfway
+between its feed and its loads, every other cell locked, and its two nets
+are routed again with an incremental global route (the detailed router
+passes over the whole block with the other wires kept: 25 minutes on
+route-15). Last, a register whose hold path misses at FF, read one mode
+at a time with the fast corner alone, gets the next slower flavour while
+setup at SS keeps 3 ps; the final views start there. A repair stage with
+new buffers on every net that misses (flow/eco_*.tcl) exists, but its
+trial on route-4 left 2,183 markers, so it does not feed the final views.
 
 .. list-table:: Placement and routing settings
    :header-rows: 1
