@@ -14,7 +14,9 @@ six faults found in the first freeze at ae42721 (runs/rtl-repair-1.rst).
 ![Layout of route-15 with flavour swaps, the clock-driver move, the register hold swap and fill, final views of signoff-20](runs/cwm_layout.png)
 
 The latest layout is route-15 (runs/route-15.rst), made by `make signoff`
-from an empty build folder with the head's flow: placement place-19, tree
+from an empty build folder with the head's flow (the stages up to the
+flavour swaps ran at 551241f, whose flow the head leaves as it was there;
+the two stages after them at 85f5027 and d5a1350): placement place-19, tree
 stage cts-21, detailed route with no marker, flavour swaps vt-9, then two
 stages that the head adds on the routed database: one clock-tree driver
 moved towards its loads with its two nets routed again (move-1), and one
@@ -40,10 +42,10 @@ flavour swaps could neither slow nor see with both corners loaded; the
 hold stage (flow/eco_hold.tcl, commit d5a1350) gives such a register the
 next slower flavour, read at the fast corner alone (+2.6 ps there).
 
-The repaired RTL was laid out before as route-13 (signoff-16,
-runs/signoff-16.rst) and route-14 (signoff-18, runs/route-14.rst), both
-SIGNOFF OPEN on the same two rows (clk_core's latest pin 387.4 and 371.0
-ps, 35 and 38 slew pins); their databases are not kept.
+The repaired RTL was laid out before as route-13 (signoff-16 and 17,
+runs/signoff-16.rst) and route-14 (signoff-18, runs/route-14.rst), whose
+last sign-offs were open on the same two rows (clk_core's latest pin 387.4
+and 371.0 ps, 35 and 38 slew pins); their databases are not kept.
 
 The repairs were not made as an ECO on the routed database of the first
 freeze: they add and change registers in five units, make cannot rebuild
