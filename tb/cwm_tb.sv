@@ -243,6 +243,7 @@ module cwm_tb;
     int          pace_half         [4];
     bit          pace_tight;
     longint      pace_first_slack;
+    bit          due_order_on;
 
     // cells in arrival order, with event markers among them
     int          cell_marker   [CELL_SLOTS];
@@ -691,6 +692,7 @@ module cwm_tb;
                 symbol_start[channel][ordinal] = edge_index;
             end
             check_pacing(channel, ordinal, edge_index);
+            check_due_order(channel, ordinal, edge_index);
             if (verbose) begin
                 note($sformatf("symbol %0d of channel %0d starts", ordinal, channel));
             end
@@ -784,6 +786,38 @@ module cwm_tb;
                     || previous >= 0 && (edge_index - previous) * 2 < longint'(pace_half[channel]) - 128) begin
                 error($sformatf("channel %0d symbols start %0d cycles apart, the period is %0.1f",
                                 channel, edge_index - previous, real'(pace_half[channel]) / 2.0));
+            end
+        end
+    endtask
+
+    // Due time of a channel's symbol from its pacing base, rounded up to a
+    // whole core cycle
+    function automatic longint symbol_due(input int channel, input int ordinal);
+        return pace_base_time[channel]
+             + longint'((longint'(ordinal - pace_base_ordinal[channel] + 1) * pace_half[channel] + 1) / 2);
+    endfunction
+
+    // The bench's due times are off by the same few cycles on every channel,
+    // so only symbols that fell due more than DUE_ORDER_MARGIN cycles apart
+    // are judged. A symbol that is not queued would move a channel's count
+    // off its due times, so runs set due_order_on only where none is lost.
+    localparam int DUE_ORDER_MARGIN = 4;
+
+    task automatic check_due_order(input int channel, input int ordinal, input longint edge_index);
+        longint due;
+        longint other_due;
+        if (!due_order_on || !pace_on[channel] || chan_time_resync[channel]) begin
+            return;
+        end
+        due = symbol_due(channel, ordinal);
+        for (int other = 0; other < 4; other++) begin
+            if (other != channel && pace_on[other] && !chan_time_resync[other]) begin
+                other_due = symbol_due(other, chan_ordinal[other] + 1);
+                if (other_due + DUE_ORDER_MARGIN < due) begin
+                    error($sformatf("symbol %0d of channel %0d, due at %0d, starts at %0d ahead of symbol %0d of channel %0d, due at %0d; symbols are mapped in the order they fell due (specification section 6.2)",
+                                    ordinal - pace_base_ordinal[channel], channel, due, edge_index,
+                                    chan_ordinal[other] + 1 - pace_base_ordinal[other], other, other_due));
+                end
             end
         end
     endtask
@@ -2443,6 +2477,7 @@ module cwm_tb;
         traffic_max_length = 2048;
         pace_tight = 1;
         pace_first_slack = 3 * SUBCARRIERS + 1000;
+        due_order_on = 1;
         for (int channel = 0; channel < 4; channel++) begin
             traffic_profiles[channel] = 4'b0011;
             send_settings(channel, 1, 4'b0011, 0);
@@ -2517,13 +2552,14 @@ module cwm_tb;
 
     // Random eg_ready and ncp_ready, and eg_ready held low across a whole
     // period, which makes the first symbol of each channel late. The run
-    // then holds each internal port at its worst moment.
+    // then holds each internal port at its worst moment, and last lets three
+    // symbols wait behind a fourth.
     task automatic run_backpressure();
         int     packet;
         longint first_due;
         longint second_due;
 
-        watchdog_limit = 115000;
+        watchdog_limit = 160000;
         minimum_codewords = 10;
         bring_up();
         send_table(0, packet);
@@ -2563,6 +2599,8 @@ module cwm_tb;
         traffic_on = 0;
         expect_counters(0, 0, 0, 0, 0, 0, 0, 2);
         run_port_holds();
+        expect_counters(0, 0, 4, 0, 0, 0, 0, 2);
+        run_due_order();
         expect_counters(0, 0, 4, 0, 0, 0, 0, 2);
     endtask
 
@@ -3311,6 +3349,70 @@ module cwm_tb;
         wait_frames_resolved(16'h1111, cycle + 2000);
     endtask
 
+    // ------------------------------------------------------------------------
+    // Due order
+    // ------------------------------------------------------------------------
+    // Channel 2 falls due first and is mapped at once. Channel 3 falls due
+    // 1,000 cycles later, and channels 1 and 0 both 2,000 cycles later, in
+    // one cycle, since channel 0 runs at CP code 1 and is enabled 312 cycles
+    // earlier. The three wait behind channel 2 and must follow it as 3, 0, 1.
+    localparam int ORDER_ACCEPT [4] = '{1688, 2000, 0, 1000};
+    localparam int ORDER_CP     [4] = '{1, 0, 0, 0};
+    localparam int ORDER_RANK   [4] = '{2, 3, 0, 1};
+
+    task automatic run_due_order();
+        longint base;
+        longint start [4];
+        int     channel;
+
+        for (int other = 0; other < 4; other++) begin
+            if (chan_enabled[other]) begin
+                disable_channel(other);
+            end
+        end
+        wait_cycles(100);
+        base = cycle + 20;
+        if (!d2_edge(base)) begin
+            base++;
+        end
+        for (int rank = 0; rank < 4; rank++) begin
+            for (int other = 0; other < 4; other++) begin
+                if (ORDER_RANK[other] == rank) begin
+                    channel = other;
+                end
+            end
+            send_settings_at(channel, 1, 4'b0001, ORDER_CP[channel], base + ORDER_ACCEPT[channel]);
+        end
+        if (symbol_due(0, pace_base_ordinal[0]) != symbol_due(1, pace_base_ordinal[1])) begin
+            error($sformatf("the first symbols of channels 0 and 1 fall due at %0d and %0d, not in one cycle",
+                            symbol_due(0, pace_base_ordinal[0]), symbol_due(1, pace_base_ordinal[1])));
+        end
+        for (int other = 0; other < 4; other++) begin
+            send_exact_bytes(other, 0, 800);
+        end
+
+        due_order_on = 1;
+        pace_first_slack = 3 * SUBCARRIERS + 1000;
+        for (int other = 0; other < 4; other++) begin
+            wait_symbols(other, 1);
+        end
+        due_order_on = 0;
+        for (int other = 0; other < 4; other++) begin
+            start[other] = symbol_start[other][pace_base_ordinal[other]];
+        end
+        for (int other = 0; other < 4; other++) begin
+            for (int later = 0; later < 4; later++) begin
+                if (ORDER_RANK[later] > ORDER_RANK[other] && start[later] <= start[other]) begin
+                    error($sformatf("the first symbol of channel %0d started at %0d, not after that of channel %0d at %0d; symbols are mapped in the order they fell due, and those due in one cycle in channel order (specification section 6.2)",
+                                    later, start[later], other, start[other]));
+                end
+            end
+        end
+        note($sformatf("due order: first symbols of channels 2, 3, 0 and 1 started at %0d, %0d, %0d and %0d",
+                       start[2], start[3], start[0], start[1]));
+        wait_frames_resolved(16'h1111, cycle + 2000);
+    endtask
+
     // Subcarrier that holds the last bit of a codeword that starts at the
     // first data subcarrier from first on, in a map pattern
     function automatic int codeword_last_subcarrier(input int pattern, input int first);
@@ -3811,6 +3913,7 @@ module cwm_tb;
         beats_taken = 0;
         pace_tight = 0;
         pace_first_slack = 100000;
+        due_order_on = 0;
         for (int channel = 0; channel < 4; channel++) begin
             traffic_profiles[channel] = 0;
             traffic_profile[channel] = 0;
