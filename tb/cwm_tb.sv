@@ -3555,14 +3555,15 @@ module cwm_tb;
     // Block accounting of the frame buffer. Frames are cut by the next first
     // beat while the beat FIFO is backed up, frames left open in a payload's
     // last block are cut after the builder has read that block, and the 64
-    // blocks are then filled exactly.
+    // blocks are then filled exactly. Last, a queue of whole frames is
+    // flushed behind frames of another queue.
     task automatic run_blocks();
         int packet;
         int length;
         int part;
         int cuts;
 
-        watchdog_limit = 80000;
+        watchdog_limit = 165000;
         minimum_codewords = 6;
         bring_up();
         send_table(0, packet);
@@ -3626,6 +3627,65 @@ module cwm_tb;
         wait_symbols(3, 2);
         wait_frames_resolved(16'h9900, cycle + 1000);
         expect_counters(4, 2, 0, cuts + 4, 0, 0, 0, 0);
+
+        flush_behind_later_frames();
+        expect_counter_because(1, 2, "a flush returns every block of its queue, so every frame of the flush round finds a free block (specification section 3.2, Frame drops, and section 4.4, Flushes)");
+        expect_counters(4, 2, 0, cuts + 4, 0, 0, 0, 0);
+    endtask
+
+    // Queue 0 holds only whole frames when it is flushed. The frames of
+    // queue 1, written after them, took the blocks that followed queue 0's
+    // last block on the free list, so the last block written belongs to
+    // queue 1 and the flushed blocks end at another. Payloads to channels 1
+    // to 3 then take every block on the free list and more before the
+    // builder first reads queue 1, and its frames must come out intact.
+    task automatic flush_behind_later_frames();
+        int     later_first;
+        longint flushed_edge;
+        string  rule;
+
+        // drain and restart every channel with empty queues
+        wait_frames_resolved(16'h0033, cycle + 60000);
+        for (int channel = 0; channel < 4; channel++) begin
+            disable_channel(channel);
+        end
+
+        // The four first symbols fall due together and are mapped one after
+        // another, so the last starts three symbols late.
+        pace_first_slack = 3 * SUBCARRIERS + 1000;
+        send_settings(0, 1, 4'b0011, 0);
+        send_settings(1, 1, 4'b0001, 0);
+        send_settings(2, 1, 4'b1001, 0);
+        send_settings(3, 1, 4'b1001, 0);
+
+        // flushed queue, then later queue
+        send_exact_bytes(0, 0, 600);
+        later_first = frame_count;
+        send_exact_bytes(0, 1, 900);
+        wait_ingress_empty();
+        wait_cycles(32);
+        send_settings(0, 1, 4'b0010, 0);
+        flushed_edge = packet_last_accept[packet_count - 1];
+        push_marker(MARK_FRAMES_LOST, 16'h0001);
+
+        // Five payloads allocate about 70 blocks, more than the 64 less
+        // those of queue 1, and the first of them is read and freed
+        // before the last is written.
+        send_split_payload(1, 0, 2);
+        send_split_payload(2, 0, 3);
+        send_split_payload(2, 3, 2);
+        send_split_payload(3, 0, 3);
+        send_split_payload(3, 3, 2);
+        rule = $sformatf("queue 0, whose last block was followed on the free list by the first block of queue 1, was flushed at core edge %0d with queue 1 unread, and payloads then took every free block; a flush frees exactly the blocks of its own queue, so every frame of another queue keeps its words (specification section 4.4, Flushes, and section 3.3, Frame-buffer words and blocks)",
+                         flushed_edge);
+        for (int frame = later_first; frame < frame_count; frame++) begin
+            frame_rule[frame] = rule;
+        end
+
+        for (int channel = 0; channel < 4; channel++) begin
+            wait_symbols(channel, 1);
+        end
+        wait_frames_resolved(16'h9913, cycle + 2000);
     endtask
 
     // A sync pulse in phase while a symbol is being sent, and one that moves
