@@ -26,7 +26,9 @@ passes but the slew of 23 signal pins at SS (worst 174.9 ps against 150),
 and every own check passes but clk_core's latest pin, 354.6 ps at SS
 against 350 (skew 65.9 ps); both stand in tb/pending. Setup is met by
 +17.1 ps and hold by +2.6 ps, and views/cwm.lef is route-15's abstract.
-The table below gives signoff-20's figures.
+The table below gives signoff-20's figures, but for the bench, coverage
+and mutant rows, which come from bench-1 (runs/bench-1.rst), the test
+command on the bench of commit 4f3d879.
 
 route-15 is not route-14 made again: global placement does not repeat, and
 on this placement the router took one level-5 net of clk_core's register
@@ -77,10 +79,10 @@ the own checks of the same make on the same final views.
 | electrical | Liberty and SDC limits | fanout and capacitance met; 23 pins over 150 ps at SS (worst 174.9 ps at _055399_/B), none at TT or FF (miss) | signoff-20 |
 | mapper throughput | 1,000 cells per 1,000 busy cycles | 1,000 | signoff-20, bench |
 | stuffing at full cell load | reported | 0.456 of payload bytes | signoff-20, bench |
-| bench | every run passes | 16 of 16 items | signoff-20 |
-| coverage | 90% of lines and branches | lines 99.7%, branches 99.0% | signoff-20 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught | signoff-20 |
-| gate-level bench | synthesised and final netlist | pass (24 of 24 items) | signoff-20 |
+| bench | every run passes | 16 of 16 items | bench-1 |
+| coverage | 90% of lines and branches | lines 99.665%, branches 99.015% | bench-1 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught | bench-1 |
+| gate-level bench | synthesised and final netlist | synthesised netlist: pass, 12 of 12 runs with the bench of 4f3d879 (bench-1); final netlist: pass, 12 of 12 with the bench of 571123c (signoff-20), not run with the bench of 4f3d879 | bench-1, signoff-20 |
 | equivalence | final netlist equal to the synthesised one and the RTL | pass (equiv 6 of 6, rtl 6 of 6; 13,914 registers) | signoff-20 |
 | crossings | every crossing listed | pass (5 of 5 items) | signoff-20 |
 | cells | about 50,000 | 60,401 after synthesis (size check passes at 1.5 times the plan); 85,344 routed | place-19, route-15 |
@@ -177,6 +179,14 @@ Open:
   RTL and in the gate-level runs of signoff-18 to 20; signoff-16's and
   signoff-17's used the bench before them. The ``reset_core`` run starts from zeros, so its
   gate-level runs use one start state instead of four.
+- The bench's due-order checks and flush round (commit 4f3d879,
+  runs/bench-1.rst) have run on the RTL and the synthesized netlist, not
+  on a final netlist: no routed database was built after them. The
+  due-order check judges only symbols that fell due more than 4 core
+  cycles apart; near-ties are judged by one directed round alone. The
+  flush round is timed for the present RTL, so a change of the builder's
+  order or pace could leave it no longer reaching past the flushed
+  blocks.
 - The abstract's blockages cover the block up to 120.467 um, the top of
   its shapes on route-15; the 1.6 um strip above it, inside the die's margin and
   empty, is left open to the chip's router on M1 to M7.
