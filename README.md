@@ -223,7 +223,8 @@ passed in 25.7 minutes at commit 517f2f2 and in 34.1 minutes at 5751301
 wirelength attempt converged in 1,220 iterations. At 251cc2c, with the
 repaired RTL, its tests and the own-check verdict test, they passed in 22.6
 minutes. On a new machine, at 551241f and at d5a1350, they passed in 11.9
-and 12.2 minutes. `make signoff` builds every stage to GDS under build/cwm/:
+and 12.2 minutes. At 0e4209a, with the bench's due-order checks and flush
+round, they passed in 12.0 minutes on another new machine. `make signoff` builds every stage to GDS under build/cwm/:
 after the detailed route, the flavour swaps (vt), the clock-driver moves
 (move) and the register hold swaps (hold), the last of which the final
 stage takes (`FINAL_FROM=hold`, the default; `FINAL_FROM=move`, `vt` or
